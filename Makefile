@@ -1,0 +1,32 @@
+# Baltoro-PHS build: RTL checks, protocol models, physical flow and sign-off
+SHELL := /bin/bash
+.DEFAULT_GOAL := help
+THREADS ?= 4
+export THREADS
+
+CONFIG := signoff/baltoro_phs.toml
+
+-include flow/flow.mk
+
+.PHONY: help test ci model bench mutants signoff-early signoff
+
+help:
+	@echo "make test      what CI runs: lock, design, bench, mutants, the flow through global placement, early sign-off, own checks"
+	@echo "make model     protocol models (rumur), outside CI"
+	@echo "make bench     signoff checks lock, design and bench"
+	@echo "make signoff   every check on the routed database"
+
+test ci:
+	bash tests/ci.sh
+
+model:
+	bash model/run.sh
+
+bench:
+	signoff run $(CONFIG) --only lock,design,bench --out build/signoff_bench
+
+mutants:
+	signoff run $(CONFIG) --only mutants --out build/signoff_mutants
+
+signoff:
+	signoff run $(CONFIG)

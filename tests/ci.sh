@@ -1,0 +1,37 @@
+#!/usr/bin/env bash
+# Steps of the CI run; every step runs, and any failure fails the run
+set -uo pipefail
+cd "$(dirname "$0")/.."
+mkdir -p build/ci
+passed=0
+failed=0
+failures=()
+
+step() {
+    local name=$1
+    shift
+    local log=build/ci/$name.log
+    local start=$SECONDS
+    echo "== $name: $*"
+    if "$@" >"$log" 2>&1; then
+        passed=$((passed + 1))
+        echo "   pass ($((SECONDS - start)) s)"
+    else
+        failed=$((failed + 1))
+        failures+=("$name")
+        echo "   FAIL ($((SECONDS - start)) s), last lines of $log:"
+        tail -n 25 "$log" | sed 's/^/   | /'
+    fi
+}
+
+# Sign-off of the sources: lock, design.json, every bench run, mutants
+step function signoff run signoff/baltoro_phs.toml --only lock,design,bench,mutants --out build/ci/function
+
+# Flow through global placement, then the early sign-off and the own checks on it
+step flow make ci-flow THREADS="${THREADS:-4}"
+step early make ci-early
+step checks make checks
+
+echo "${failures[*]:-}" >build/ci/failures.txt
+echo "ci: $passed passed, $failed failed"
+[ "$failed" -eq 0 ]
