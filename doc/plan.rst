@@ -1,0 +1,568 @@
+Baltoro-PHS plan
+================
+
+Baltoro-PHS is the packet-to-handler scheduler of one 400G port of the handler NIC. The
+chip has two copies, one per port. The parser sends it a descriptor for every packet, and
+the block finds or allocates the message context, holds payloads and completions that
+arrive too early, picks a handler core and sends the descriptor, the core and the handler
+entry to the cluster fabric. The fabric returns completion events that update the
+contexts and the core loads. Software reaches the thresholds, the hash seed, the handler
+table and the counters over APB.
+
+The block is hardened flat as one level, ``baltoro_phs``, on ASAP7 with the fab's
+yield-approved cell list. At about 48,000 placed cells and 13 SRAM macros it is small
+enough for a flat run, and a partition would add views and budgets without helping any
+path.
+
+The ports, word formats, registers and the outcome of every pair of colliding requests
+are given in "Baltoro-PHS interface". The units and their pipeline are described in
+"Pipeline micro-architecture", and the message and pipeline protocols are checked as
+described in "Protocol models". This page gives the design decisions and the budgets
+behind them.
+
+Clocks, modes and resets
+------------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 18 68
+
+   * - Clock
+     - Period
+     - Use
+   * - ``clk``
+     - 1.20 ns (833.3 MHz)
+     - Packet clock at SS, 0.63 V, 100 C. Every unit and every register except the APB
+       bus interface
+   * - ``apb_clk``
+     - 10.0 ns (100 MHz)
+     - APB bus interface only, asynchronous to ``clk``
+
+Both clocks carry 36 ps of setup and 8 ps of hold uncertainty, and timing uses 5% OCV.
+There are two modes. In ``func`` both clocks run as above. In ``shift``, ``test_mode`` and
+``scan_en`` are 1 and both clock ports carry the 100 MHz shift clock.
+
+The registers live in the ``clk`` domain, and each APB access crosses as one four-phase
+request and acknowledge with a two-flop synchronizer each way. Every crossing path is
+bounded by ``set_max_delay`` of one ``clk`` period.
+
+Each domain has its own reset synchronizer. Two flops are cleared asynchronously by the
+reset port and released on the domain's clock. Their output falls at once with the reset
+and gates only the ready and valid outputs, so no port accepts a transfer while the logic
+behind it is in reset. Two more flops retime that output before it drives any synchronous
+reset, so both the assertion and the release of every synchronous reset happen at a clock
+edge and are timed. ASAP7 has no scan flop with an asynchronous reset, which is why all
+other flops are reset synchronously. In ``test_mode`` both synchronizer outputs follow the
+reset port, so the reset stays controllable during scan.
+
+A reset of one domain alone behaves as "Baltoro-PHS interface" states under Resets. In
+short, ``rst_n`` alone returns the whole ``clk`` domain to its defaults (contexts, pending
+store, loads, dispatch queue, registers and counters) but keeps the handler table. A
+sweep of 128 cycles then marks the 512 contexts invalid, with the ports held not ready,
+and the block comes out of it with enable at 0. APB accesses during the reset and the
+sweep end at once with an error, except a read of ``STATUS``. Completion events are
+discarded while enable is 0, and software sets enable only after the handlers started
+before the reset have drained, so a late event can never match a re-allocated context.
+``apb_rst_n`` alone resets only the APB bus interface while the ``clk`` domain keeps its
+registers and keeps running. Each side clears its handshake flops while the other side is
+in reset, so a reset of either side can neither create an access nor lose one that the
+``clk`` side has already applied.
+
+Throughput
+----------
+
+One event enters the pipeline per cycle, either a descriptor or a completion event. A
+128-byte packet needs its descriptor and one completion event (header-done or
+handler-done), so two slots carry 1,024 bits and the block sustains
+
+  1,024 bits / 2 cycles = 512 bits per cycle, and 512 bits x 833.3 MHz = 426.7 Gb/s,
+
+which is 6.7% above the 400 Gb/s line rate. At line rate the block sees
+400 Gb/s / 1,024 bits = 390.6 M packets/s, or 0.469 packets per cycle, and these use
+2 x 0.46875 = 0.9375 of the slots. Only 0.0625 of a slot per cycle is left over.
+
+That margin decides how held descriptors are released. A replay takes no input slot. It
+enters after the update stage, in a cycle whose own event does not dispatch (a completion
+event, or a descriptor that is held or discarded), and then goes through the core
+selector and the dispatch queue like a direct dispatch. A release request waits with its
+fields (handle, head, tail, preferred cluster, handler index and message ID) in a small
+FIFO, and it costs nothing at the input. Only a request that finds the FIFO full sets a
+bit of a 512-bit vector, and serving that bit later takes one input slot to fetch the
+context. The cost is one slot per overflowing request, never one per packet.
+
+The FIFO matters most for short messages. A message of n packets uses 2n slots, and one
+extra slot per message gives a rate of n / (2n + 1) packets per cycle. That stays at or
+above 0.469 only from n = 8 (8 / 17 = 0.471, 401.6 Gb/s). A three-packet message raises
+two release requests, one for its payload and one for its completion, so with a slot per
+request it would need 8 slots for 3 packets, or 320 Gb/s.
+
+The testbench measures throughput with the runs below. The sustained workload also gives
+the switching activity for the power analysis.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 52 30
+
+   * - Run
+     - Traffic
+     - Passes when
+   * - ``+test=workload``
+     - 2,000 messages of three 128-byte packets (header, payload, completion) with
+       consecutive message IDs, offered back to back whenever ``in_ready`` is high. The
+       fabric model holds ``dsp_ready`` high and returns header-done 24 cycles, a payload's
+       handler-done 48 cycles and a completion's handler-done 16 cycles after the dispatch
+       transfer. Every payload and completion is held, because each arrives long before
+       its header-done.
+     - ``FIGURE dispatch_gbps`` (1,024 bits per dispatch, from the first dispatch to the
+       last) is at least 400
+   * - ``+test=long_message``
+     - One message whose header handler runs 300 cycles, then 1,000 payloads offered at
+       line rate (15 in every 32 cycles) with 48-cycle handlers. About 145 payloads are
+       held when the header-done arrives, and later ones are appended while the release
+       runs.
+     - Every payload is dispatched in arrival order, at 400 Gb/s or more from the
+       header-done to the last dispatch
+   * - ``+test=latency``
+     - One payload of a message whose header is done, with idle cores and no other
+       traffic
+     - ``FIGURE dispatch_latency_cycles`` is at most 8 (7 by design)
+
+Latency
+-------
+
+The pipeline never stalls after admission. A descriptor is admitted only against a free
+dispatch credit (eight queue entries) and two reserved pending-store entries, and an event
+that neither dispatches nor holds returns what it reserved. A completion event needs
+neither, so ``cmp_ready`` never depends on the dispatch side or on the pending store.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 18 74
+
+   * - Edge
+     - Stage
+     - Work
+   * - 0
+     - Input
+     - Descriptor or event taken into its two-entry skid register
+   * - 1
+     - Arbitrate and hash
+     - One event chosen, set computed from the seeded hash, context macros sample the set
+   * - 2
+     - Context read
+     - Four way words registered from the macros
+   * - 3
+     - Compare
+     - Tag compare, forwarding of updates not yet written back, free-way pick
+   * - 4
+     - Update
+     - One-cycle context update forwarded to the next event, action decided, replay
+       placed in a free slot, handler-table address sampled
+   * - 5
+     - Select A
+     - Best and second-best core and load sum per cluster, context write-back, pending
+       write, handler entry registered
+   * - 6
+     - Select B
+     - Previous pick added, core picked with cluster spill
+   * - 7
+     - Dispatch
+     - Entry written into the dispatch queue, whose head drives ``dsp_valid``
+
+A payload whose header is done, with an idle core and no contention, is accepted at edge 0
+and shows ``dsp_valid`` after edge 7. That is 7 cycles, one under the limit of 8. We keep
+the spare cycle for the crossing of the notch and spend it only if a timing report shows
+that a path needs it.
+
+Word formats
+------------
+
+The descriptor and the completion event are defined in "Baltoro-PHS interface". The two
+internal words below are what the macros store.
+
+The context table is indexed by set (seven bits) and has four ways. The set is
+``ID[6:0]`` XOR a seeded fold of ``ID[23:7]``, and the tag is ``ID[23:7]``. Because the
+fold depends only on the tag and the seed, ``ID[6:0]`` is recovered from the set and the
+tag, and the context stores only 17 tag bits. That leaves room for a 13-bit outstanding
+count. The count covers held and running payloads, so it is bounded by the pending store
+(1,024 entries) plus the total load of 64 cores of at most 63 handlers each (4,032). The
+bound 1,024 + 4,032 = 5,056 exceeds 4,096 and stays below 8,192, so 13 bits are needed
+and enough.
+
+.. list-table:: Context word (64 bits)
+   :header-rows: 1
+   :widths: 14 30 56
+
+   * - Bits
+     - Field
+     - Meaning
+   * - [0]
+     - valid
+     - The way holds a message
+   * - [17:1]
+     - tag
+     - ``ID[23:7]``
+   * - [23:18]
+     - handler index
+     - From the header, selects the handler-table entry
+   * - [26:24]
+     - preferred cluster
+     - Cluster of the core that ran the header, set by the header-done
+   * - [39:27]
+     - count
+     - Accepted payloads whose handlers have not ended, held ones included
+   * - [40]
+     - header done
+     -
+   * - [41]
+     - completion held
+     -
+   * - [42]
+     - completion dispatched
+     -
+   * - [52:43]
+     - head
+     - First held entry of the list, 0 for none
+   * - [62:53]
+     - tail
+     - Sentinel or completion entry that ends the list, 0 for none
+   * - [63]
+     - releasing
+     - A payload release of this message is waiting or active
+
+.. list-table:: Pending word (64 bits)
+   :header-rows: 1
+   :widths: 14 30 56
+
+   * - Bits
+     - Field
+     - Meaning
+   * - [13:0]
+     - length
+     - From the descriptor
+   * - [53:14]
+     - buffer pointer
+     - From the descriptor
+   * - [63:54]
+     - next
+     - Next entry of the list
+
+A pending entry is named ``{bank[2:0], row[6:0]}``, and entry 0 is never allocated, so a
+pointer of 0 means no entry. The message ID and the kind of a replayed descriptor come from
+the release request, not from the pending word. The list structure and the free list are
+described in "Pipeline micro-architecture".
+
+Memories
+--------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 26 8 22 22
+
+   * - Use
+     - Macro
+     - Count
+     - Size (LEF)
+     - Area
+   * - Context table, 4 ways x 128 sets
+     - ``fakeregfile_128x64`` (1R1W)
+     - 4
+     - 8.36 x 33.6 um
+     - 4 x 280.9 = 1,123.6 um2
+   * - Pending store, 1,024 entries
+     - ``fakeregfile_128x64`` (1R1W)
+     - 8
+     - 8.36 x 33.6 um
+     - 8 x 280.9 = 2,247.2 um2
+   * - Handler table, 64 entries
+     - ``fakeram7_64x256`` (single port)
+     - 1
+     - 33.25 x 46.8 um
+     - 1,556.1 um2
+   * - Total
+     -
+     - 13
+     -
+     - 4,926.9 um2
+
+Every macro sits behind a wrapper. We write the macros' simulation models ourselves with
+the LEF's pins, because the kit's models do not match them. Both macros have pins on M4 along one long edge and obstruct M1 to M4.
+Their Liberty is a typical view only, so every corner applies a 10% derate to them. The
+read clock-to-output of 218 ps becomes 240 ps, which leaves
+1,200 - 240 - 36 = 924 ps for the wire and the capture register of a read. Each macro input
+needs 50 ps of hold (55 ps with the derate) at every corner, so the pin side of every macro
+gets a channel for hold buffers.
+
+Floorplan
+---------
+
+Outline
+~~~~~~~
+
+The outline is an L. The bounding box is W wide and H = W / 1.4 high, and its north-east
+corner (0.4 W by 0.45 H) is removed for the packet buffer's SRAM stack. The L's area is
+therefore W H (1 - 0.4 x 0.45) = 0.82 W H = 0.586 W\ :sup:`2`.
+
+Utilization counts standard cells and macros over the L, after scan insertion, and starts
+at 53%. For the cells we take 6,300 scan flops of 0.365 um2 (``SDFHx1``, 1.35 by 0.27 um)
+and 41,700 other cells of about 0.067 um2 on average, between a ``NAND2xp5`` (0.058 um2)
+and an ``AOI22xp5`` (0.087 um2). That gives about 2,300 + 2,800 = 5,100 um2. The L must
+then hold (5,100 + 4,927) / 0.53 = 18,920 um2, so W = sqrt(18,920 / 0.586) = 179.7 um.
+The trial synthesis fixes the figures, and the outline is frozen with the RTL.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 50 25 25
+
+   * - Figure
+     - Estimate
+     - Measured after trial synthesis
+   * - Standard-cell area
+     - 5,100 um2
+     - open
+   * - Macro area
+     - 4,927 um2
+     - 4,927 um2
+   * - L area at 53%
+     - 18,920 um2
+     - open
+   * - Bounding box W x H
+     - 179.7 x 128.4 um
+     - open
+   * - Notch, 0.4 W x 0.45 H
+     - 71.9 x 57.8 um
+     - open
+   * - West arm, 0.6 W x H
+     - 107.8 x 128.4 um
+     - open
+   * - South arm under the notch, 0.4 W x 0.55 H
+     - 71.9 x 70.6 um
+     - open
+
+The notch is a placement and routing blockage on every layer.
+
+Regions
+~~~~~~~
+
+The data flow runs from the west pins through the context macros to the inner corner and
+leaves through the south edge. The two paths that the notch stretches, from the pending
+store to the south dispatch port and from the context macros to the west input, are each
+one registered hop of at most about 100 um.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 72
+
+   * - Region
+     - Contents
+   * - West arm, level with the descriptor pins
+     - Four context macros as two mirrored pairs, pin edges facing a shared channel, and
+       the lookup logic east of them
+   * - North-east corner of the west arm, against the notch
+     - Handler table with its pins facing west, and the APB interface, crossing and
+       registers between it and the APB pins
+   * - South arm, along the notch's south edge
+     - Pending store as one row of four mirrored pairs, with the pending control and the
+       release engine below it
+   * - Inner corner of the L, west of the pending row
+     - Context update, core selector and dispatch queue, with the dispatch output stage
+       along the south edge below them
+
+The pending row is the tightest fit of the floorplan. Its eight macros stand upright in
+mirrored pairs, with the pin edges of each pair facing a channel of 6.7 um (a 2 um halo on
+each side and 2.7 um, 50 sites, for hold buffers). The pairs abut at their back edges,
+where there are no pins. The row is then 4 x (2 x 8.36 + 6.7) = 93.7 um long, against a
+south arm 71.9 um wide, so it reaches about 22 um west of the inner corner, plus its 2 um
+end halo. The logic of the inner corner sits west of that. In height the row takes
+33.6 um plus a 2 um halo below the notch, which leaves 70.6 - 35.6 = 35.0 um below it for
+the pending control, the release engine and the output stage. Two rows would not fit.
+
+Every macro has a 2 um halo and sits far enough off the die edge for the pins beside it to
+route.
+
+Pins
+~~~~
+
+The pin counts below follow from the port widths in "Baltoro-PHS interface". Pins sit on
+the horizontal layers on the west edge and on the vertical layers on the north and south
+edges. No pin stands on the two notch edges or on the east edge of the south arm.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 44 10 12 12
+
+   * - Edge
+     - Ports
+     - Pins
+     - Length
+     - Pitch
+   * - West
+     - ``in_valid``, ``in_ready``, ``in_desc`` (130), then ``clk`` and ``rst_n`` below
+       the descriptor pins (2)
+     - 132
+     - 128.4 um
+     - 0.97 um
+   * - South
+     - Completion port in the west part (50), dispatch output in the middle (273)
+     - 323
+     - 179.7 um
+     - 0.56 um
+   * - North of the west arm
+     - APB (88), ``apb_clk`` and ``apb_rst_n`` (2), ``test_mode``, ``scan_en``,
+       ``scan_in``, ``scan_out`` (18)
+     - 108
+     - 70.6 um
+     - 0.65 um
+
+The dispatch output counts ``dsp_valid``, ``dsp_ready`` and 128 + 6 + 9 + 64 + 64
+data bits, and the APB counts 12 + 3 + 32 + 4 + 3 + 32 + 1 + 1. The north pins are kept
+west of the handler table, so their length is the 107.8 um of the arm less the table
+(33.25 um) and its two 2 um halos. The tightest pitch, 0.56 um on the south edge, is
+still about eleven M5 tracks.
+
+Power grid
+~~~~~~~~~~
+
+Signals route on M1 to M7 and never above. The grid has M1 and M2 rails along the cell
+rows, straps on M5, M6 and M7, and M8 and M9 straps aligned with the chip's grid. The
+M8 and M9 straps are the block's supply pins. The macros' supply pins are on M4 and
+connect to the M5 straps that cross them.
+
+Static IR drop must stay within 3% per rail, 21 mV of the 0.70 V typical supply. The
+analysis takes 3 mW for each of the twelve 1R1W macros and 4 mW for the handler table,
+40 mW in all, plus the standard cells at the activity of ``+test=workload``. The pending
+row is the densest load, so the strap pitch is chosen for the drop over it.
+
+Timing budgets
+--------------
+
+Every input goes straight to a flop and every output comes straight from a flop, apart from
+the reset gate on the ready and valid outputs. Port budgets count from the mean clock
+arrival at the registers. The time left inside the block is the period less the outside
+delay and the setup uncertainty, and 5% OCV then applies to that inside path.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 26 12 14 18 30
+
+   * - Port path
+     - Edge
+     - Outside
+     - Inside
+     - Inside path
+   * - ``in_valid``, ``in_desc``
+     - West
+     - 540 ps in
+     - 1,200 - 540 - 36 = 624 ps
+     - Pin to the skid register
+   * - ``in_ready``
+     - West
+     - 540 ps out
+     - 624 ps
+     - Ready flop and reset gate to the pin
+   * - ``cmp_valid``, ``cmp_event``
+     - South
+     - 600 ps in
+     - 1,200 - 600 - 36 = 564 ps
+     - Pin to the skid register
+   * - ``cmp_ready``
+     - South
+     - 660 ps out
+     - 1,200 - 660 - 36 = 504 ps
+     - Ready flop and reset gate to the pin
+   * - ``dsp_ready``
+     - South
+     - 600 ps in
+     - 564 ps
+     - Select between the two entries of the output stage and the credit return
+   * - ``dsp_valid`` and dispatch fields
+     - South
+     - 660 ps out
+     - 504 ps
+     - Output-stage register (and reset gate on ``dsp_valid``) to the pin
+   * - ``apb_p*``
+     - North
+     - 4.0 ns in and out
+     - 10,000 - 4,000 - 36 = 5,964 ps
+     - Pin to the bus interface and back
+   * - Every port in ``shift``
+     -
+     - 2.0 ns in and out
+     - 10,000 - 2,000 - 36 = 7,964 ps
+     - Scan flops
+
+The ``dsp_ready`` path is the tight one, because the pin fans out to about 270 select
+inputs of the output stage. At 5% OCV its 564 ps hold about 537 ps of nominal delay for
+the buffer tree, the select and the setup of the output stage, which sits beside the
+south pins for that reason. Inputs are driven by ``BUFx2_ASAP7_75t_R``
+(``BUFx4_ASAP7_75t_R`` on clocks and resets), and outputs drive 5 fF on the west and
+north edges and 10 fF on the south edge.
+
+Implementation
+--------------
+
+Cells
+~~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 60 40
+
+   * - Unit
+     - Synthesized cells at 64 cores
+   * - Lookup
+     - 6,500
+   * - Context update
+     - 4,800
+   * - Pending store and release
+     - 7,000
+   * - Core selector
+     - 9,600
+   * - Dispatch and queue
+     - 9,900
+   * - Registers and counters
+     - 5,900
+   * - Total (6,300 flops)
+     - 43,700
+   * - Placed, with about 10% for the clock tree and repair
+     - 48,070
+   * - ``NUM_CORES`` chosen at trial synthesis
+     - open
+
+The core selector grows with the number of tracked cores, so ``NUM_CORES`` (32 to 64, a
+multiple of 8, default 64) is the sizing parameter. The trial synthesis sets it to the
+value that comes nearest 48,000 placed cells. Throughput does not depend on it.
+
+The yield-approved list is applied at build time by a script that removes the excluded
+cells from the libraries that the tools read. It removes every xp33 cell in every Vt,
+every AOI, OAI, AO and OA cell with a three-input group, and every clock-net cell other
+than buffers and inverters of x4 and up and the clock gate. LVT is unrestricted. SLVT
+may make up at most 28% of the cells, so at least 72% are LVT or RVT. An audit script
+checks every netlist from synthesis to the routed database.
+
+Scan and clock gating
+~~~~~~~~~~~~~~~~~~~~~
+
+Every flop except the reset synchronizer flops is a scan flop, swapped in by script and
+stitched into eight chains during placement. Each chain stays in one clock domain, so no
+lockup latch is needed. One chain holds the ``apb_clk`` domain (about 100 flops) and the
+other seven share the ``clk`` domain, about 890 flops each at the estimated 6,300. Wide
+registers that load rarely, such as the dispatch queue entries, are clock-gated with the
+ICG cell behind its wrapper, and its test enable is tied to ``scan_en`` so that every
+gated flop shifts.
+
+Verification
+------------
+
+A reference model of the block (``tb/phs_model.sv``) is written from "Baltoro-PHS
+interface" before the RTL. The self-checking top-level testbench is written from the same
+page and compares the dispatches, counters and register reads with the model. Each run is selected by a plusarg. The throughput runs are listed above, and the
+runs that cover the review findings are listed in "Baltoro-PHS design review". The
+message protocol and the pipeline's release and forwarding are model-checked before their
+RTL is written, as described in "Protocol models", and each counterexample becomes a
+bench run.
+
+Sign-off runs the bench on the RTL and the netlists, with mutants from the first passing
+bench and coverage from RTL freeze on. Our own scripts cover the cell-list audit, the SLVT
+share, the utilization and floorplan rules, a scan shift simulation through every chain
+and a four-state reset simulation in which no control output is unknown after reset.
