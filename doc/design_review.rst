@@ -1,0 +1,199 @@
+Baltoro-PHS design review
+=========================
+
+The plan was reviewed before any design work. The reviewers had no part in it and were
+given only the requirements and the plan. They worked concrete cases through it step by
+step (area and pins against the floorplan, timing budgets across boundaries and corners,
+the clock and power plans, and the design's own hazards), recomputed its budgets and kept
+only the faults that they could show with a failing case. The plan was then fixed, and the
+fixes stand in "Baltoro-PHS plan" and "Baltoro-PHS interface". A second review of the
+fixed plan found the cases S1 to S6, which were fixed in the same way. A later change of
+the architecture gets the same review.
+
+A test named by a plusarg (``+test=...``) is a run of the top-level testbench. The message
+model and the pipeline model are described in "Protocol models". A finding stays open
+until every test that covers it has passed.
+
+First review
+------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 31 8 28 20 8
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+     - Status
+   * - R1
+     - Replays of held payloads took input slots. At line rate only 0.0625 of a slot per
+       cycle is free and a header-done comes back at least about 13 cycles after its
+       header, so every message holds payloads, eight-packet messages fell to 341 Gb/s (2.5 slots a packet) and
+       a long message never drained its list.
+     - High
+     - A replay enters after the update stage in a cycle whose event does not dispatch,
+       and no release takes an input slot per packet.
+     - ``+test=workload``, ``+test=long_message``
+     - open
+   * - R2
+     - Header-done found an empty list, P1 was dispatched, and C arrived with the count at
+       1 and was held. P1's handler-done took the count to 0, but only a header-done raised
+       a release, so C stayed held and the context leaked.
+     - High
+     - The count covers held and running payloads, a completion is held while the count
+       is not zero, and the handler-done that zeroes the count with a completion held
+       raises a completion release.
+     - ``+test=r2_order``, message model
+     - open
+   * - R3
+     - With a list of one payload ending in a sentinel, the release engine read the
+       sentinel in the cycle after the payload, while a new payload of the same message
+       was being written into it. The engine replayed a stale word and the new payload was
+       lost.
+     - High
+     - The engine gets head and tail with its request and every later append from the
+       update stage, and never reads past the tail it knows. Only the update stage
+       decides that a list is empty.
+     - Pipeline model, ``+test=r3_append_race``
+     - open
+   * - R4
+     - The count had 6 bits and the context word no spare bit. A message at line rate
+       with 200 ns payload handlers has 200 / 1.2 x 0.469 = 78 handlers outstanding, so the
+       count wrapped and the completion ran while payload handlers were still running.
+     - High
+     - The tag is ``ID[23:7]`` and the set folds it into ``ID[6:0]``, which frees 7 bits
+       for a 13-bit count (5,056 at most).
+     - ``+test=r4_deep_count`` with more than 63 payloads outstanding, and an assertion
+       that the count never wraps
+     - open
+   * - R5
+     - Select A of an event runs in the cycle in which Select B picks for the event before
+       it and passed on only the least-loaded core of each cluster. Two headers after reset
+       both took core 0, and a payload one below the spill threshold did not spill.
+     - Medium
+     - Select A passes the best and second-best core and the load sum of each cluster, and
+       Select B adds the previous pick before the spill test and the cluster compare.
+     - ``+test=r5_back_to_back``
+     - open
+   * - R6
+     - With toggle handshakes, an APB reset after an odd number of handler-table writes
+       looked like a new request and wrote zeros into entry 0. A ``clk`` reset alone
+       cleared its copy of the configuration with nothing to resend it.
+     - High
+     - Every register is in the ``clk`` domain, each access is one four-phase request and
+       acknowledge that carries its verdict back, and each side clears its handshake
+       while the other side is in reset.
+     - ``+test=r6_apb_reset``, ``+test=r6_core_reset``, each in mid-traffic with an
+       access in flight and an access in the first cycle after the reset
+     - open
+   * - R7
+     - With 300 contexts valid under one seed, an APB reset sent the default seed again,
+       so later packets of those messages hashed to other sets and were discarded.
+     - High
+     - An APB reset changes nothing in the ``clk`` domain, and a seed write is judged on
+       the ``clk`` side when it is applied.
+     - ``+test=r7_seed``, writing the seed while enabled, while contexts are valid and
+       after draining
+     - open
+   * - R8
+     - With ``dsp_ready`` registered, the output acted on the previous cycle's ready. Ready
+       high for two cycles delivered A twice and dropped B, and a synchronously reset ready
+       flop still accepted a transfer at the first edge of reset.
+     - High
+     - ``dsp_ready`` acts in the same cycle on a two-entry output stage beside the pins,
+       input valids load only a skid register, and ready and valid outputs are gated by
+       the asynchronous reset output.
+     - ``+test=r8_random_ready`` (each dispatch counted exactly once),
+       ``+test=r8_reset_offer``
+     - open
+   * - R9
+     - The south arm is about 72 by 71 um. Eight upright pending macros in mirrored pairs
+       need about 83 um with halos and 94 um with hold-buffer channels, and two rows do not
+       fit its height with the logic below them.
+     - High
+     - One row of four pairs, 93.7 um long, reaching about 22 um west of the inner corner,
+       with the inner-corner logic west of it.
+     - Floorplan rule check on the placed design (positions, orientation, halos) and the
+       global-route congestion at both ends of the row
+     - open
+   * - R10
+     - The single-port handler table samples one event's address at edge 4 and the next
+       one's at edge 5, so an entry registered at edge 6 belonged to the next event, and a
+       header followed by another message's payload was dispatched with the wrong handler.
+     - Medium
+     - The entry is registered at edge 5 and carried forward with its event.
+     - ``+test=r10_handler_entry``
+     - open
+
+Second review
+-------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 31 8 28 20 8
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+     - Status
+   * - S1
+     - A completion that arrived with no payloads while the header handler was still
+       running was dispatched at once. Its handler-done freed the context before the
+       header-done came back, and a message given the same way in the meantime took the old
+       header-done.
+     - High
+     - A completion is also held while the header is not done, and the header-done
+       releases it when the count is zero.
+     - ``+test=s1_no_payload``, message model
+     - open
+   * - S2
+     - The selector decided the preferred cluster after the context write-back. Storing it
+       would have needed a second write port, and the late write could overwrite the list
+       pointers of a payload held in the meantime.
+     - High
+     - The header-done sets the preferred cluster from the cluster of its event's core.
+       No payload needs it earlier, because payloads are held until the header is done.
+     - ``+test=s2_cluster``
+     - open
+   * - S3
+     - A core-free could be read as following a done event or as replacing it. Under the
+       first reading a core lost two load units for one handler, and under the second the
+       message's count never reached zero.
+     - Medium
+     - Bit 41 of the event (keep) marks a done event that leaves its core's load unit
+       taken, and a core-free follows only such an event. A core-free takes an ordinary
+       event slot, because keep events are rare, so no separate path was added for it.
+     - ``+test=s3_keep``
+     - open
+   * - S4
+     - A three-packet message raises two release requests, so one input slot per request
+       made its six slots eight and cut the rate to 320 Gb/s.
+     - High
+     - Release requests wait with their fields in a small FIFO and use the 512-bit vector
+       and an input slot only when the FIFO overflows.
+     - ``+test=workload`` (sustained three-packet messages), ``+test=s4_overflow``,
+       pipeline model
+     - open
+   * - S5
+     - Handlers that were running across an ``rst_n`` alone returned events whose handle
+       and message ID matched contexts allocated after the reset.
+     - High
+     - Enable is 0 after reset, completion events are discarded while the block is
+       disabled, and software sets enable only after the earlier handlers have drained.
+     - ``+test=s5_reset_drain``
+     - open
+   * - S6
+     - The asynchronous assertion of the reset synchronizer output reached the
+       synchronously reset flops at different edges. A handler-table write enable could
+       stay set for an edge after its address register had been cleared.
+     - Medium
+     - Two more flops retime the synchronizer output before it drives any synchronous
+       reset, so the assertion is timed. The asynchronous output only gates the ready and
+       valid outputs.
+     - ``+test=s6_reset_write``, setup and hold of the reset paths in the ``func``
+       timing run
+     - open
