@@ -29,9 +29,9 @@ First review
      - Status
    * - R1
      - Replays of held payloads took input slots. At line rate only 0.0625 of a slot per
-       cycle is free and a header-done comes back at least about 13 cycles after its
-       header, so every message holds payloads, eight-packet messages fell to 341 Gb/s (2.5 slots a packet) and
-       a long message never drained its list.
+       cycle is free and a header-done comes back no sooner than about 13 cycles after its
+       header, so every message holds payloads. Eight-packet messages fell to 341 Gb/s
+       (2.5 slots a packet) and a long message never drained its list.
      - High
      - A replay enters after the update stage in a cycle whose event does not dispatch,
        and no release takes an input slot per packet.
@@ -166,7 +166,8 @@ Second review
      - Medium
      - Bit 41 of the event (keep) marks a done event that leaves its core's load unit
        taken, and a core-free follows only such an event. A core-free takes an ordinary
-       event slot, because keep events are rare, so no separate path was added for it.
+       event slot. It follows only the rare keep events, so a path that would spare it the
+       slot was not adopted.
      - ``+test=s3_keep``
      - open
    * - S4
@@ -180,7 +181,8 @@ Second review
      - open
    * - S5
      - Handlers that were running across an ``rst_n`` alone returned events whose handle
-       and message ID matched contexts allocated after the reset.
+       and message ID matched contexts allocated after the reset, and changed the state of
+       the new messages.
      - High
      - Enable is 0 after reset, completion events are discarded while the block is
        disabled, and software sets enable only after the earlier handlers have drained.

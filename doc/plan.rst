@@ -286,12 +286,14 @@ Memories
      - 4,926.9 um2
 
 Every macro sits behind a wrapper. We write the macros' simulation models ourselves with
-the LEF's pins, because the kit's models do not match them. Both macros have pins on M4 along one long edge and obstruct M1 to M4.
-Their Liberty is a typical view only, so every corner applies a 10% derate to them. The
-read clock-to-output of 218 ps becomes 240 ps, which leaves
-1,200 - 240 - 36 = 924 ps for the wire and the capture register of a read. Each macro input
-needs 50 ps of hold (55 ps with the derate) at every corner, so the pin side of every macro
-gets a channel for hold buffers.
+the LEF's pins, because the kit's register-file model has single-port pins and its RAM
+model has no behaviour. Both macros have their pins on M4 along one long edge and
+obstruct M1 to M4. Their Liberty is a typical view only, so every corner applies a 10%
+derate to them. The read clock-to-output of 218 ps becomes 240 ps, which leaves
+1,200 - 240 - 36 = 924 ps for the wire and the capture register of a read. Each macro
+input needs 50 ps of hold (55 ps with the derate) at every corner, so the pin side of
+every macro gets a channel for hold buffers. Figures that rest on this model are
+estimates.
 
 Floorplan
 ---------
@@ -312,31 +314,25 @@ The trial synthesis fixes the figures, and the outline is frozen with the RTL.
 
 .. list-table::
    :header-rows: 1
-   :widths: 50 25 25
+   :widths: 60 40
 
    * - Figure
      - Estimate
-     - Measured after trial synthesis
    * - Standard-cell area
      - 5,100 um2
-     - open
-   * - Macro area
-     - 4,927 um2
+   * - Macro area (LEF)
      - 4,927 um2
    * - L area at 53%
      - 18,920 um2
-     - open
    * - Bounding box W x H
      - 179.7 x 128.4 um
-     - open
    * - Notch, 0.4 W x 0.45 H
      - 71.9 x 57.8 um
-     - open
    * - West arm, 0.6 W x H
      - 107.8 x 128.4 um
-     - open
    * - South arm under the notch, 0.4 W x 0.55 H
      - 71.9 x 70.6 um
+   * - **Measured after trial synthesis:** cell area, L area and W x H
      - open
 
 The notch is a placement and routing blockage on every layer.
@@ -356,7 +352,7 @@ one registered hop of at most about 100 um.
    * - Region
      - Contents
    * - West arm, level with the descriptor pins
-     - Four context macros as two mirrored pairs, pin edges facing a shared channel, and
+     - Four context macros as two mirrored pairs, pin edges facing one channel between them, and
        the lookup logic east of them
    * - North-east corner of the west arm, against the notch
      - Handler table with its pins facing west, and the APB interface, crossing and
@@ -371,11 +367,13 @@ one registered hop of at most about 100 um.
 The pending row is the tightest fit of the floorplan. Its eight macros stand upright in
 mirrored pairs, with the pin edges of each pair facing a channel of 6.7 um (a 2 um halo on
 each side and 2.7 um, 50 sites, for hold buffers). The pairs abut at their back edges,
-where there are no pins. The row is then 4 x (2 x 8.36 + 6.7) = 93.7 um long, against a
-south arm 71.9 um wide, so it reaches about 22 um west of the inner corner, plus its 2 um
-end halo. The logic of the inner corner sits west of that. In height the row takes
-33.6 um plus a 2 um halo below the notch, which leaves 70.6 - 35.6 = 35.0 um below it for
-the pending control, the release engine and the output stage. Two rows would not fit.
+where there are no pins. The row is then 4 x (2 x 8.36 + 6.7) = 93.7 um long. With its
+east end at the east edge of the core, where there are no pins, and a south arm
+71.9 um wide, it reaches 93.7 - 71.9 = 21.8 um, about 22 um, west of the inner corner,
+and its end halo 2 um more. The logic of the inner corner sits west of that. In height the
+row takes 33.6 um with a 2 um halo above and below, which leaves 70.6 - 37.6 = 33.0 um
+for the pending control, the release engine and the output stage. Two rows (75.2 um)
+would not fit even without that logic.
 
 Every macro has a 2 um halo and sits far enough off the die edge for the pins beside it to
 route.
@@ -534,11 +532,11 @@ multiple of 8, default 64) is the sizing parameter. The trial synthesis sets it 
 value that comes nearest 48,000 placed cells. Throughput does not depend on it.
 
 The yield-approved list is applied at build time by a script that removes the excluded
-cells from the libraries that the tools read. It removes every xp33 cell in every Vt,
-every AOI, OAI, AO and OA cell with a three-input group, and every clock-net cell other
-than buffers and inverters of x4 and up and the clock gate. LVT is unrestricted. SLVT
-may make up at most 28% of the cells, so at least 72% are LVT or RVT. An audit script
-checks every netlist from synthesis to the routed database.
+cells from the libraries that the tools read. It removes every xp33 cell in every Vt and
+every AOI, OAI, AO and OA cell with a three-input group. Clock nets may use only buffers
+and inverters of x4 and up and the clock gate. LVT is unrestricted, and SLVT cells may
+make up at most 28% of all cells. An audit script checks every netlist from synthesis to
+the routed database.
 
 Scan and clock gating
 ~~~~~~~~~~~~~~~~~~~~~
@@ -556,8 +554,9 @@ Verification
 
 A reference model of the block (``tb/phs_model.sv``) is written from "Baltoro-PHS
 interface" before the RTL. The self-checking top-level testbench is written from the same
-page and compares the dispatches, counters and register reads with the model. Each run is selected by a plusarg. The throughput runs are listed above, and the
-runs that cover the review findings are listed in "Baltoro-PHS design review". The
+page and compares the dispatches, counters and register reads with the model. Each run is
+selected by a plusarg. The throughput runs are listed above, and the runs that cover the
+review findings are listed in "Baltoro-PHS design review". The
 message protocol and the pipeline's release and forwarding are model-checked before their
 RTL is written, as described in "Protocol models", and each counterexample becomes a
 bench run.
