@@ -365,11 +365,12 @@ counted in ``LOAD_ERR``. The load of a cluster is the sum of its cores' loads.
   least-loaded core of the least-loaded cluster.
 - Ties go to the lowest index.
 - A pick counts every earlier dispatch decision, including the one of the cycle before.
-  Two headers on consecutive cycles after reset therefore go to cores 0 and 1 of
-  cluster 0 and cluster 1: the first makes cluster 0 the more loaded one.
+  Two headers on consecutive cycles after reset therefore go to core 0 and to core
+  ``NUM_CORES / 8``, the first core of cluster 1, because the first header makes
+  cluster 0 the more loaded one.
 
-The load is taken when the dispatch is decided, seven cycles before ``dsp_valid`` at the
-earliest, not at the dispatch transfer.
+The load is taken when the dispatch is decided, six cycles after the descriptor was
+accepted and one cycle before ``dsp_valid`` can rise, not at the dispatch transfer.
 
 Throughput and latency
 ~~~~~~~~~~~~~~~~~~~~~~
