@@ -1,0 +1,35 @@
+# Flow settings of baltoro_phs, by stage; the stage scripts and the placed-design check read them
+
+# Every tool
+set threads 4
+set lib_dir build/flow/lib
+set kit_dir $::env(FLOW_HOME)/platforms/asap7
+set clock_period_ps 1200
+
+# Synthesis
+set synth_vt L
+set abc_delay_ps 1000
+
+# Floorplan
+set start_utilization 0.53
+set aspect_ratio 1.4
+set notch_width_fraction 0.40
+set notch_height_fraction 0.45
+set core_margin_um 1.08
+set macro_halo_um 2.0
+set hold_channel_um 3.0
+set site asap7sc7p5t
+
+# Routing layers
+set min_signal_layer M1
+set min_routing_layer M2
+set max_signal_layer M7
+set supply_pin_layers {M8 M9}
+
+# Scan
+set scan_chains 8
+
+# Placement
+set place_density 0.62
+set unscanned_pattern *reset_sync*
+set clock_chains {clk {0 1 2 3 4 5 6} apb_clk {7}}

@@ -1,0 +1,71 @@
+# Synthesis of baltoro_phs to the yield-approved ASAP7 cells
+yosys -import
+source flow/settings.tcl
+
+set out build/flow
+set vt $synth_vt
+set vt_name [dict get {L LVT R RVT SL SLVT} $vt]
+set logic_libs {}
+foreach group {AO_%s_SS_nldm_211120 OA_%s_SS_nldm_211120 INVBUF_%s_SS_nldm_220122 SIMPLE_%s_SS_nldm_211120} {
+    lappend logic_libs $lib_dir/asap7sc7p5t_[format $group $vt_name].lib
+}
+set seq_lib $lib_dir/asap7sc7p5t_SEQ_${vt_name}_SS_nldm_220123.lib
+set macro_libs [list $kit_dir/lib/NLDM/fakeregfile_128x64.lib $kit_dir/lib/NLDM/fakeram7_64x256.lib]
+
+# Cells and macros as black boxes; the clock gate wrapper names the RVT gate
+set gate_lib $lib_dir/asap7sc7p5t_SEQ_RVT_SS_nldm_220123.lib
+foreach lib [concat $logic_libs [list $seq_lib $gate_lib] $macro_libs] {
+    read_liberty -lib $lib
+}
+
+# RTL
+set slang_args [list --top baltoro_phs]
+if {[info exists ::env(NUM_CORES)] && $::env(NUM_CORES) ne ""} {
+    lappend slang_args -G NUM_CORES=$::env(NUM_CORES)
+}
+read_slang {*}$slang_args {*}$::env(RTL_FILES)
+hierarchy -check -top baltoro_phs
+
+# Generic synthesis
+synth -run begin:fine -top baltoro_phs {*}[expr {$::env(SYNTH_HIERARCHY) ? "" : "-flatten"}]
+opt -purge
+
+# Technology mapping, with register names kept for equivalence
+synth -run fine:check -noabc
+splitnets
+yosys rename -wire t:*DFF*
+set dont_use {}
+set file [open $lib_dir/dont_use.txt]
+foreach cell [split [string trim [read $file]] "\n"] {
+    lappend dont_use -dont_use $cell
+}
+close $file
+dfflibmap -liberty $seq_lib {*}$dont_use
+opt
+
+set constraints $out/abc.constr
+set file [open $constraints w]
+puts $file "set_driving_cell BUFx2_ASAP7_75t_$vt"
+puts $file "set_load 3.9"
+close $file
+set liberty_args {}
+foreach lib $logic_libs {
+    lappend liberty_args -liberty $lib
+}
+abc -D $abc_delay_ps -constr $constraints {*}$liberty_args {*}$dont_use -dont_use *xp33* -dont_use HB*
+
+# Ties, buffers and clean-up
+setundef -zero
+hilomap -singleton -hicell TIEHIx1_ASAP7_75t_$vt H -locell TIELOx1_ASAP7_75t_$vt L
+splitnets -ports
+opt_clean -purge
+insbuf -buf BUFx2_ASAP7_75t_$vt A Y
+check
+
+# Reports and netlist
+if {$::env(SYNTH_HIERARCHY)} {
+    tee -o $out/synth_units.txt stat -liberty $seq_lib {*}$liberty_args
+} else {
+    tee -o $out/synth_stat.txt stat -liberty $seq_lib {*}$liberty_args
+    write_verilog -noattr -noexpr -nohex -nodec $out/1_synth.v
+}
