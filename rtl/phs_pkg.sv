@@ -84,6 +84,30 @@ package phs_pkg;
     context_t   word;
   } update_t;
 
+  // Release request, raised by the update stage
+  typedef struct packed {
+    logic       valid;
+    logic       completion;
+    logic       fetched;
+    logic [8:0] handle;
+    logic [9:0] head;
+    logic [9:0] tail;
+    logic [23:0] id;
+    logic [5:0] handler;
+    logic [2:0] cluster;
+  } request_t;
+
+  // Held descriptor on its way back into the pipeline
+  typedef struct packed {
+    logic [8:0]  handle;
+    logic [23:0] id;
+    logic [1:0]  kind;
+    logic [13:0] length;
+    logic [39:0] pointer;
+    logic [5:0]  handler;
+    logic [2:0]  cluster;
+  } replay_t;
+
   // Seeded set hash of a message ID
   function automatic logic [6:0] set_hash(input logic [23:0] id, input logic [16:0] seed);
     logic [16:0] folded;

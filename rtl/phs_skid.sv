@@ -23,6 +23,8 @@ module phs_skid #(
   logic       push;
   logic       pop;
   logic [1:0] fill_next;
+  logic [WIDTH-1:0] entry_first;
+  logic [WIDTH-1:0] entry_second;
 
   assign push = in_valid && in_ready;
   assign pop = out_take && out_valid;
@@ -68,8 +70,6 @@ module phs_skid #(
 
   // Entries, each behind its own clock gate
   logic [1:0] entry_clock;
-  logic [WIDTH-1:0] entry_first;
-  logic [WIDTH-1:0] entry_second;
 
   for (genvar index = 0; index < 2; index++) begin : g_gate
     phs_clock_gate u_gate (
