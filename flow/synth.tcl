@@ -57,7 +57,6 @@ abc -D $abc_delay_ps -constr $constraints {*}$liberty_args {*}$dont_use -dont_us
 # Ties, buffers and clean-up
 setundef -zero
 hilomap -singleton -hicell TIEHIx1_ASAP7_75t_$vt H -locell TIELOx1_ASAP7_75t_$vt L
-splitnets -ports
 opt_clean -purge
 insbuf -buf BUFx2_ASAP7_75t_$vt A Y
 check

@@ -76,7 +76,7 @@ set_false_path -hold -from [get_ports {rst_n apb_rst_n}]
 # Configuration crossing
 # Every path between clk and apb_clk is a synchronizer input, a synchronized reset or APB payload held
 # stable under the four-phase handshake. Each is bounded by one clk period, and has no hold check.
-set_max_delay 1200 -ignore_clock_latency -from [get_clocks clk] -to [get_clocks apb_clk]
-set_max_delay 1200 -ignore_clock_latency -from [get_clocks apb_clk] -to [get_clocks clk]
-set_false_path -hold -from [get_clocks clk] -to [get_clocks apb_clk]
-set_false_path -hold -from [get_clocks apb_clk] -to [get_clocks clk]
+set_max_delay 1200 -ignore_clock_latency -from [all_registers -clock clk] -to [all_registers -clock apb_clk]
+set_max_delay 1200 -ignore_clock_latency -from [all_registers -clock apb_clk] -to [all_registers -clock clk]
+set_false_path -hold -from [all_registers -clock clk] -to [all_registers -clock apb_clk]
+set_false_path -hold -from [all_registers -clock apb_clk] -to [all_registers -clock clk]

@@ -11,8 +11,11 @@ if {[info exists ::clock_tree_built] && $::clock_tree_built} {
 }
 
 # Shift
+# OpenSTA passes no clock edge through a clock gate whose SE is held at 1, so the flow leaves scan_en free
 set_case_analysis 1 [get_ports test_mode]
-set_case_analysis 1 [get_ports scan_en]
+if {![info exists ::flow_scan_free]} {
+    set_case_analysis 1 [get_ports scan_en]
+}
 
 # On-chip variation
 set_timing_derate -early 0.95 -cell_delay
@@ -33,7 +36,7 @@ set_load 5 [all_outputs]
 
 # Ports of the clk domain, with chains 0 to 6
 set clk_inputs [get_ports {in_valid in_desc* cmp_valid cmp_event* dsp_ready rst_n test_mode scan_en scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6]}]
-set clk_outputs [get_ports {in_ready cmp_ready dsp_* scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5] scan_out[6]}]
+set clk_outputs [get_ports {in_ready cmp_ready dsp_* scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5] scan_out[6]} -filter "direction == output"]
 set outside [at_mean_arrival clk]
 set_input_delay {*}$outside -max 2000 $clk_inputs
 set_input_delay {*}$outside -min 0 $clk_inputs
@@ -55,7 +58,7 @@ set_input_delay {*}$outside_apb -min 0 -add_delay [get_ports scan_en]
 # The synchronizers, synchronized resets and held APB payload cross between the two shift clock
 # trees, which are not balanced against each other. Each path keeps the functional bound of one clk
 # period and has no hold check.
-set_max_delay 1200 -ignore_clock_latency -from [get_clocks clk] -to [get_clocks apb_clk]
-set_max_delay 1200 -ignore_clock_latency -from [get_clocks apb_clk] -to [get_clocks clk]
-set_false_path -hold -from [get_clocks clk] -to [get_clocks apb_clk]
-set_false_path -hold -from [get_clocks apb_clk] -to [get_clocks clk]
+set_max_delay 1200 -ignore_clock_latency -from [all_registers -clock clk] -to [all_registers -clock apb_clk]
+set_max_delay 1200 -ignore_clock_latency -from [all_registers -clock apb_clk] -to [all_registers -clock clk]
+set_false_path -hold -from [all_registers -clock clk] -to [all_registers -clock apb_clk]
+set_false_path -hold -from [all_registers -clock apb_clk] -to [all_registers -clock clk]

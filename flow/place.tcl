@@ -1,0 +1,19 @@
+# Port buffers, electrical repair and detailed placement
+source flow/libs.tcl
+read_db build/flow/3_2_scan_stitch.odb
+dont_use_cells
+set flow_scan_free 1
+read_sdc sdc/baltoro_phs_func.sdc
+source $kit_dir/setRC.tcl
+set_routing_layers -signal $min_routing_layer-$max_signal_layer -clock $min_routing_layer-$max_signal_layer
+
+buffer_ports -buffer_cell BUFx2_ASAP7_75t_L
+repair_design
+global_connect
+
+detailed_placement
+optimize_mirroring
+check_placement -verbose
+
+write_db build/flow/3_3_place.odb
+write_verilog build/flow/3_3_place.v

@@ -1,0 +1,105 @@
+#!/usr/bin/env python3
+"""Audit of netlists (Verilog or DEF) against the yield-approved ASAP7 cell list; exits 1 on any finding."""
+
+import re
+import sys
+
+MACROS = {"fakeregfile_128x64", "fakeram7_64x256"}
+KEYWORDS = {"module", "endmodule", "input", "output", "inout", "wire", "assign", "reg", "supply0", "supply1"}
+INSTANCE = re.compile(r'^\s*([A-Za-z_][A-Za-z0-9_]*)\s+(\\\S+|[A-Za-z_][\w$]*)\s*\((.*)$', re.S)
+PIN = re.compile(r'\.([A-Za-z_][A-Za-z0-9_]*)\s*\(\s*(\\\S+\s|[^()\s]+)?\s*\)')
+CLOCK_PINS = {"CLK", "clk", "rclk", "wclk"}
+
+
+def excluded(cell):
+    """Reason a cell is not allowed, or None."""
+    if cell in MACROS:
+        return None
+    if "_ASAP7_75t_" not in cell:
+        return "not an ASAP7 cell"
+    if "xp33_" in cell:
+        return "xp33"
+    gate = re.match(r'^(AOI|OAI|AO|OA)(\d+)', cell)
+    if gate and "3" in gate.group(2):
+        return "three-input group"
+    if cell.startswith("DFFHQx4"):
+        return "flop without a scan twin"
+    return None
+
+
+def clock_cell(cell):
+    if cell.startswith("ICG"):
+        return True
+    drive = re.match(r'^(BUF|INV|CKINVDC)x(\d+)', cell)
+    return drive is not None and int(drive.group(2)) >= 4
+
+
+def verilog_instances(path):
+    """(cell, name, {pin: net}) of every instance in a flat structural netlist."""
+    text = open(path).read()
+    found = []
+    for statement in text.split(";"):
+        match = INSTANCE.match(statement.strip("\n"))
+        if not match or match.group(1) in KEYWORDS:
+            continue
+        pins = {pin: (net or "").strip() for pin, net in PIN.findall(match.group(3))}
+        found.append((match.group(1), match.group(2).strip(), pins))
+    return found
+
+
+def def_instances(path):
+    text = open(path).read()
+    section = re.search(r'^COMPONENTS \d+ ;(.*?)^END COMPONENTS', text, re.S | re.M)
+    if not section:
+        return []
+    return [(cell, name, {}) for name, cell in re.findall(r'^\s*-\s+(\S+)\s+(\S+)', section.group(1), re.M)]
+
+
+def main():
+    if len(sys.argv) < 2:
+        print("usage: cell_audit.py NETLIST.v|DESIGN.def ...")
+        return 2
+    failed = False
+    for path in sys.argv[1:]:
+        instances = def_instances(path) if path.endswith(".def") else verilog_instances(path)
+        if not instances:
+            print(f"{path}: no instances found, nothing audited")
+            failed = True
+            continue
+        findings = {}
+        for cell, name, _ in instances:
+            reason = excluded(cell)
+            if reason:
+                findings.setdefault((cell, reason), []).append(name)
+
+        # Clock nets: every cell that drives the net of a clock pin, back to the ports
+        drivers = {}
+        for cell, name, pins in instances:
+            for pin in ("Y", "GCLK"):
+                if pins.get(pin):
+                    drivers[pins[pin]] = (cell, name, pins)
+        clock_nets = {pins[pin] for _, _, pins in instances for pin in CLOCK_PINS if pins.get(pin)}
+        seen = set()
+        while clock_nets:
+            net = clock_nets.pop()
+            if net in seen or net not in drivers:
+                continue
+            seen.add(net)
+            cell, name, pins = drivers[net]
+            if not clock_cell(cell):
+                findings.setdefault((cell, "on a clock net"), []).append(name)
+                continue
+            for pin in ("A", "CLK"):
+                if pins.get(pin):
+                    clock_nets.add(pins[pin])
+
+        for (cell, reason), names in sorted(findings.items()):
+            print(f"{path}: {len(names)} x {cell} ({reason}), e.g. {names[0]}")
+        print(f"{path}: {len(instances)} instances, {len(seen)} clock nets traced, "
+              f"{'FAIL' if findings else 'pass'}")
+        failed = failed or bool(findings)
+    return 1 if failed else 0
+
+
+if __name__ == "__main__":
+    sys.exit(main())

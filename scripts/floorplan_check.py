@@ -1,0 +1,345 @@
+# Placed design and flow settings against the floorplan and scan targets; run by openroad -python.
+# Usage: openroad -python -exit scripts/floorplan_check.py DESIGN.odb|DESIGN.def CHAINS.txt
+import os
+import re
+import sys
+
+import odb
+from openroad import Design, Tech
+
+KIT = os.path.join(os.environ.get("FLOW_HOME", "/opt/orfs/flow"), "platforms", "asap7")
+TARGETS = {"start_utilization": 0.53, "aspect_ratio": 1.4, "notch_width_fraction": 0.40,
+           "notch_height_fraction": 0.45, "macro_halo_um": 2.0, "scan_chains": 8}
+LAYERS = ["M1", "M2", "M3", "M4", "M5", "M6", "M7"]
+failures = []
+
+
+def fail(message):
+    failures.append(message)
+    print("FAIL: " + message)
+
+
+def settings():
+    found = {}
+    for line in open("flow/settings.tcl"):
+        match = re.match(r'^set (\w+) (\S+)\s*$', line)
+        if match:
+            found[match.group(1)] = match.group(2)
+    for key, value in TARGETS.items():
+        if key not in found or abs(float(found[key]) - value) > 1e-6:
+            fail(f"setting {key} is {found.get(key)}, the target is {value}")
+    if found.get("max_signal_layer") != "M7" or found.get("min_signal_layer") != "M1":
+        fail(f"signal layers {found.get('min_signal_layer')} to {found.get('max_signal_layer')}, the target is M1 to M7")
+
+
+def load(path):
+    global tech, design
+    tech = Tech()
+    design = Design(tech)
+    if path.endswith(".def"):
+        tech.readLef(os.path.join(KIT, "lef", "asap7_tech_1x_201209.lef"))
+        tech.readLef(os.path.join(KIT, "lef", "asap7sc7p5t_28_L_1x_220121a.lef"))
+        for macro in ("fakeregfile_128x64", "fakeram7_64x256"):
+            tech.readLef(os.path.join(KIT, "lef", macro + ".lef"))
+        design.readDef(path)
+    else:
+        design.readDb(path)
+    return design.getBlock()
+
+
+def um(block, value):
+    return value / block.getDbUnitsPerMicron()
+
+
+def overlaps(a, b):
+    return a.xMin() < b.xMax() and b.xMin() < a.xMax() and a.yMin() < b.yMax() and b.yMin() < a.yMax()
+
+
+def outline(block):
+    points = []
+    for point in block.getDieAreaPolygon().getPoints():
+        corner = (um(block, point.getX()), um(block, point.getY()))
+        if corner not in points:
+            points.append(corner)
+    xs = sorted({x for x, _ in points})
+    ys = sorted({y for _, y in points})
+    if len(points) != 6 or len(xs) != 3 or len(ys) != 3:
+        fail(f"die outline has {len(points)} corners, not an L")
+        return None
+    width, height = xs[2] - xs[0], ys[2] - ys[0]
+    notch = (xs[1], ys[1])
+    if (xs[2], ys[2]) in points:
+        fail("the removed corner of the L is not the north-east one")
+    if abs(width / height - 1.4) > 0.02:
+        fail(f"bounding box aspect {width / height:.3f}, the target is 1.4")
+    if abs((xs[2] - notch[0]) / width - 0.40) > 0.01 or abs((ys[2] - notch[1]) / height - 0.45) > 0.01:
+        fail(f"notch {xs[2] - notch[0]:.2f} x {ys[2] - notch[1]:.2f} um, the target is 40% by 45% of the box")
+    print(f"outline: {width:.2f} x {height:.2f} um, notch from ({notch[0]:.2f}, {notch[1]:.2f})")
+    return width, height, notch
+
+
+def utilization(block, box):
+    width, height, notch = box
+    core = block.getCoreArea()
+    core_w, core_h = um(block, core.dx()), um(block, core.dy())
+    margin_x = um(block, core.xMin())
+    core_area = core_w * core_h - (width - notch[0]) * (height - notch[1])
+    area = 0.0
+    for inst in block.getInsts():
+        master = inst.getMaster()
+        if master.getName().startswith(("FILLER", "DECAP")):
+            continue
+        area += um(block, master.getWidth()) * um(block, master.getHeight())
+    share = area / core_area
+    print(f"utilization of the L core: {100 * share:.1f}% ({area:.0f} of {core_area:.0f} um2, margin {margin_x:.2f} um)")
+    if not 0.50 <= share <= 0.65:
+        fail(f"utilization {100 * share:.1f}% is outside 50% to 65%")
+
+
+def keepouts(block, box):
+    width, height, notch = box
+    dbu = block.getDbUnitsPerMicron()
+    notch_box = odb.Rect(int(notch[0] * dbu), int(notch[1] * dbu), int(width * dbu), int(height * dbu))
+    for row in block.getRows():
+        if overlaps(row.getBBox(), notch_box):
+            fail(f"row {row.getName()} enters the notch")
+            break
+    blocked = {obs.getBBox().getTechLayer().getName() for obs in block.getObstructions()
+               if obs.getBBox().getTechLayer() is not None and obs.getBBox().xMin() <= notch_box.xMin()
+               and obs.getBBox().yMin() <= notch_box.yMin() and obs.getBBox().xMax() >= notch_box.xMax()
+               and obs.getBBox().yMax() >= notch_box.yMax()}
+    for layer in block.getTech().getLayers():
+        if layer.getType() == "ROUTING" and layer.getName() not in blocked:
+            fail(f"the notch is open on {layer.getName()}")
+    for inst in block.getInsts():
+        if not inst.getMaster().isBlock():
+            continue
+        halo = inst.getHalo()
+        if halo is None or min(halo.xMin(), halo.yMin(), halo.xMax(), halo.yMax()) < 2 * dbu:
+            fail(f"macro {inst.getName()} has no 2 um halo")
+        box_inst = inst.getBBox()
+        keep = odb.Rect(box_inst.xMin() - 2 * dbu + 1, box_inst.yMin() - 2 * dbu + 1,
+                        box_inst.xMax() + 2 * dbu - 1, box_inst.yMax() + 2 * dbu - 1)
+        for row in block.getRows():
+            if overlaps(row.getBBox(), keep):
+                fail(f"row {row.getName()} enters the halo of {inst.getName()}")
+                break
+    print("keep-outs: notch rows and layers, macro halos checked")
+
+
+def macros(block, box):
+    width, height, notch = box
+    regfiles = sorted((i for i in block.getInsts() if i.getMaster().getName() == "fakeregfile_128x64"),
+                      key=lambda i: i.getName())
+    handlers = [i for i in block.getInsts() if i.getMaster().getName() == "fakeram7_64x256"]
+    pending = [i for i in regfiles if "pending" in i.getName()]
+    context = [i for i in regfiles if "pending" not in i.getName()]
+    if len(context) != 4 or len(pending) != 8 or len(handlers) != 1:
+        fail(f"macros: {len(context)} context, {len(pending)} pending, {len(handlers)} handler")
+        return
+
+    def pairs(insts, name):
+        rows = {}
+        for inst in insts:
+            rows.setdefault(inst.getBBox().yMin(), []).append(inst)
+        for row in rows.values():
+            row.sort(key=lambda i: i.getBBox().xMin())
+            orients = [i.getOrient() for i in row]
+            if orients != ["MY", "R0"] * (len(row) // 2) or len(row) % 2:
+                fail(f"{name} row at y {um(block, row[0].getBBox().yMin()):.2f}: orientations {orients}, "
+                     f"not mirrored pairs facing a channel")
+        return rows
+
+    context_rows = pairs(context, "context")
+    if len(context_rows) != 2:
+        fail(f"context macros stand in {len(context_rows)} rows, not two pairs")
+    if min(um(block, i.getBBox().xMin()) for i in context) > 12:
+        fail("context macros are not at the west edge")
+    pending_rows = pairs(pending, "pending")
+    if len(pending_rows) != 1:
+        fail(f"pending macros stand in {len(pending_rows)} rows, not one")
+    top = max(um(block, i.getBBox().yMax()) for i in pending)
+    if not 0 < notch[1] - top <= 6:
+        fail(f"pending row top {top:.2f} um is not along the notch's south edge at {notch[1]:.2f} um")
+    reach = notch[0] - min(um(block, i.getBBox().xMin()) for i in pending)
+    handler = handlers[0]
+    hbox = handler.getBBox()
+    if handler.getOrient() != "R0":
+        fail(f"handler table is {handler.getOrient()}, its pins do not face west")
+    if not (0 < notch[0] - um(block, hbox.xMax()) <= 6 and 0 < height - um(block, hbox.yMax()) <= 6):
+        fail("handler table is not in the west arm's north-east corner against the notch")
+    site = 0.054
+    for inst in regfiles + handlers:
+        x = um(block, inst.getBBox().xMin())
+        if inst.getPlacementStatus() not in ("FIRM", "LOCKED", "FIXED"):
+            fail(f"macro {inst.getName()} is not fixed")
+        if abs(x / site - round(x / site)) > 1e-3:
+            fail(f"macro {inst.getName()} is off the placement grid at x {x:.3f}")
+    print(f"macros: context in {len(context_rows)} rows, pending row reaches {reach:.1f} um west of the inner corner, "
+          f"handler {handler.getOrient()}")
+
+
+def pins(block, box):
+    width, height, notch = box
+    sides = {}
+    for term in block.getBTerms():
+        if term.getSigType() in ("POWER", "GROUND"):
+            continue
+        placed = [pin for pin in term.getBPins() if pin.getPlacementStatus() != "NONE"]
+        if not placed:
+            fail(f"pin {term.getName()} is not placed")
+            continue
+        shape = placed[0].getBoxes()[0]
+        layer = shape.getTechLayer().getName()
+        x, y = um(block, (shape.xMin() + shape.xMax()) / 2), um(block, (shape.yMin() + shape.yMax()) / 2)
+        if layer not in LAYERS:
+            fail(f"pin {term.getName()} on {layer}")
+        if x < 0.2:
+            side = "west"
+        elif y < 0.2:
+            side = "south"
+        elif y > height - 0.2 and x < notch[0]:
+            side = "north"
+        else:
+            side = "notch or east"
+        sides[term.getName()] = (side, x, y)
+
+    def expect(pattern, side):
+        for name, (found, x, y) in sides.items():
+            if re.match(pattern, name) and found != side:
+                fail(f"pin {name} is on the {found} edge, not {side}")
+
+    expect(r'in_', "west")
+    expect(r'(clk|rst_n)$', "west")
+    expect(r'(cmp_|dsp_)', "south")
+    expect(r'(apb_|test_mode|scan_)', "north")
+    for name, (side, x, y) in sides.items():
+        if side == "notch or east":
+            fail(f"pin {name} stands on a notch or east edge at ({x:.2f}, {y:.2f})")
+    lowest_in = min((y for name, (s, x, y) in sides.items() if name.startswith("in_")), default=0)
+    for name in ("clk", "rst_n"):
+        if name in sides and sides[name][2] >= lowest_in:
+            fail(f"pin {name} is not below the descriptor pins")
+    east_cmp = max((x for name, (s, x, y) in sides.items() if name.startswith("cmp_")), default=0)
+    west_dsp = min((x for name, (s, x, y) in sides.items() if name.startswith("dsp_")), default=width)
+    if east_cmp >= west_dsp:
+        fail("completion pins are not west of the dispatch pins")
+    print(f"pins: {len(sides)} signal pins checked by side")
+
+
+def clock_root(net, depth=0):
+    for term in net.getBTerms():
+        return term.getName()
+    if depth > 32:
+        return ""
+    for iterm in net.getITerms():
+        if iterm.isOutputSignal():
+            inst = iterm.getInst()
+            for pin in ("CLK", "A"):
+                source = inst.findITerm(pin)
+                if source is not None and source.getNet() is not None:
+                    return clock_root(source.getNet(), depth + 1)
+    return ""
+
+
+def source_of(net, depth=0):
+    """Port or instance that drives a net, through repair buffers."""
+    for term in net.getBTerms():
+        return term.getName()
+    for iterm in net.getITerms():
+        if iterm.isOutputSignal():
+            inst = iterm.getInst()
+            source = inst.findITerm("A")
+            if inst.getMaster().getName().startswith(("BUF", "HB")) and source and source.getNet() and depth < 64:
+                return source_of(source.getNet(), depth + 1)
+            return inst.getName()
+    return None
+
+
+def sink_of(net, depth=0):
+    """Output ports that a net reaches, through repair buffers."""
+    found = [term.getName() for term in net.getBTerms()]
+    for iterm in net.getITerms():
+        inst = iterm.getInst()
+        if iterm.isInputSignal() and inst.getMaster().getName().startswith(("BUF", "HB")) and depth < 64:
+            output = inst.findITerm("Y")
+            if output and output.getNet():
+                found += sink_of(output.getNet(), depth + 1)
+    return found
+
+
+def chains(block, path):
+    if not os.path.exists(path):
+        fail(f"chain list {path} is missing")
+        return
+    listed = []
+    for line in open(path):
+        words = line.split()
+        if not words or words[0].startswith("#"):
+            continue
+        if words[0] == "chain":
+            listed.append({"index": int(words[1]), "domain": words[2], "flops": []})
+        elif listed:
+            listed[-1]["flops"].append(words[0])
+    if len(listed) != 8:
+        fail(f"{len(listed)} scan chains, the target is 8")
+    flop_domain = {}
+    for inst in block.getInsts():
+        if inst.getMaster().getName().startswith(("SDFH", "DFF")):
+            clock = inst.findITerm("CLK")
+            flop_domain[inst.getName()] = clock_root(clock.getNet()) if clock.getNet() else ""
+    scanned = 0
+    for chain in listed:
+        previous = f"scan_in[{chain['index']}]"
+        for name in chain["flops"]:
+            inst = block.findInst(name)
+            if inst is None:
+                fail(f"chain {chain['index']}: flop {name} is not in the design")
+                break
+            if flop_domain.get(name) != chain["domain"]:
+                fail(f"chain {chain['index']} on {chain['domain']} holds {name} of {flop_domain.get(name)}")
+            si = inst.findITerm("SI")
+            if si is None or si.getNet() is None or source_of(si.getNet()) != previous:
+                fail(f"chain {chain['index']}: {name}/SI is not fed by {previous}")
+                break
+            previous = name
+            scanned += 1
+        last = block.findInst(previous)
+        output = last.findITerm("QN") if last else None
+        if output is None or output.getNet() is None or \
+                f"scan_out[{chain['index']}]" not in sink_of(output.getNet()):
+            fail(f"chain {chain['index']}: scan_out is not driven by the last flop")
+        if chain["flops"]:
+            last = block.findInst(chain["flops"][-1])
+            data = last.findITerm("D").getNet() if last else None
+            for iterm in data.getITerms() if data else []:
+                source = iterm.getInst().getName()
+                if iterm.isOutputSignal() and flop_domain.get(source, chain["domain"]) != chain["domain"]:
+                    fail(f"chain {chain['index']} ends on the synchronizer first stage {last.getName()}")
+    plain = [name for name, _ in flop_domain.items()
+             if not block.findInst(name).getMaster().getName().startswith("SDFH")]
+    for name in plain:
+        if "reset_sync" not in name:
+            fail(f"flop {name} is not scanned and is no reset synchronizer flop")
+    domains = sorted({chain["domain"] for chain in listed})
+    print(f"scan: {len(listed)} chains in {domains}, {scanned} flops stitched, {len(plain)} plain flops")
+
+
+def main():
+    if len(sys.argv) != 3:
+        print("usage: openroad -python -exit scripts/floorplan_check.py DESIGN.odb|DESIGN.def CHAINS.txt")
+        sys.exit(2)
+    settings()
+    block = load(sys.argv[1])
+    box = outline(block)
+    if box:
+        utilization(block, box)
+        keepouts(block, box)
+        macros(block, box)
+        pins(block, box)
+    chains(block, sys.argv[2])
+    print(f"floorplan check: {'FAIL, ' + str(len(failures)) + ' findings' if failures else 'pass'}")
+    sys.exit(1 if failures else 0)
+
+
+main()
