@@ -149,8 +149,8 @@ module phs_core_select #(
   end
 
   // Select A: rank each cluster
-  logic [2:0] rank_best [CLUSTERS];
-  logic [2:0] rank_backup [CLUSTERS];
+  logic [CLUSTERS-1:0][2:0] rank_best;
+  logic [CLUSTERS-1:0][2:0] rank_backup;
   logic [CLUSTERS-1:0] rank_spill_plain;
   logic [CLUSTERS-1:0] rank_spill_after_hit;
 
@@ -165,11 +165,13 @@ module phs_core_select #(
       if (index < PER_CLUSTER) begin : g_core
         logic [5:0] core_load;
         assign core_load = load[cluster * PER_CLUSTER + index];
-        assign member[index].present = 1'b1;
-        assign member[index].load = core_load;
-        assign member[index].load_plus_one = core_load == LOAD_MAX ? {1'b0, LOAD_MAX} : {1'b0, core_load} + 7'd1;
-        assign member[index].spill = core_load >= spill_threshold;
-        assign member[index].spill_plus_one = core_load == LOAD_MAX || core_load + 6'd1 >= spill_threshold;
+        logic [6:0] load_plus_one;
+        logic spill;
+        logic spill_plus_one;
+        assign load_plus_one = core_load == LOAD_MAX ? {1'b0, LOAD_MAX} : {1'b0, core_load} + 7'd1;
+        assign spill = core_load >= spill_threshold;
+        assign spill_plus_one = core_load == LOAD_MAX || core_load + 6'd1 >= spill_threshold;
+        assign member[index] = {1'b1, core_load, load_plus_one, spill, spill_plus_one};
       end else begin : g_empty
         assign member[index] = '0;
       end
@@ -206,8 +208,8 @@ module phs_core_select #(
   logic stage_a_valid;
   logic stage_a_header;
   logic [CLUSTERS-1:0] stage_a_cluster;
-  logic [2:0] stage_a_best [CLUSTERS];
-  logic [2:0] stage_a_backup [CLUSTERS];
+  logic [CLUSTERS-1:0][2:0] stage_a_best;
+  logic [CLUSTERS-1:0][2:0] stage_a_backup;
   logic [CLUSTERS-1:0] stage_a_spill_plain;
   logic [CLUSTERS-1:0] stage_a_spill_after_hit;
   logic stage_a_le [CLUSTERS][CLUSTERS];
@@ -275,8 +277,8 @@ module phs_core_select #(
   // Select B: best core of each cluster with the previous pick added
   logic [NUM_CORES-1:0] release_onehot;
   logic [CLUSTERS-1:0] hit;
-  logic [2:0] member_pick [CLUSTERS];
-  logic [PER_CLUSTER-1:0] member_onehot [CLUSTERS];
+  logic [CLUSTERS-1:0][2:0] member_pick;
+  logic [CLUSTERS-1:0][PER_CLUSTER-1:0] member_onehot;
   logic [CLUSTERS-1:0] member_at_max;
   logic [CLUSTERS-1:0] member_released;
   logic [CLUSTERS-1:0] release_in_cluster;
