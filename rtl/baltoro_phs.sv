@@ -95,6 +95,10 @@ module baltoro_phs
   logic         fetch_ready;
   update_t      writeback;
   lookup_t      lookup;
+  logic         upcoming_descriptor;
+  logic [3:0]   upcoming_way;
+  logic         upcoming_same_set;
+  logic         upcoming_same_tag;
   logic [6:0]   release_set;
   logic [3:0]   release_ways;
   logic         lookup_busy;
@@ -155,6 +159,10 @@ module baltoro_phs
     .release_set(release_set),
     .release_ways(release_ways),
     .result(lookup),
+    .upcoming_descriptor(upcoming_descriptor),
+    .upcoming_way(upcoming_way),
+    .upcoming_same_set(upcoming_same_set),
+    .upcoming_same_tag(upcoming_same_tag),
     .init_done(init_done),
     .busy(lookup_busy),
     .desc_accepted(desc_accepted),
@@ -200,6 +208,10 @@ module baltoro_phs
     .rst(clk_rst),
     .seed(seed),
     .lookup(lookup),
+    .upcoming_descriptor(upcoming_descriptor),
+    .upcoming_way(upcoming_way),
+    .upcoming_same_set(upcoming_same_set),
+    .upcoming_same_tag(upcoming_same_tag),
     .writeback(writeback),
     .pool_first(pool_first),
     .pool_second(pool_second),
@@ -281,6 +293,8 @@ module baltoro_phs
     .append_valid(append_valid),
     .append_handle(append_handle),
     .append_tail(append_tail),
+    .write_valid(pending_write),
+    .write_entry(pending_entry),
     .fetch_valid(fetch_valid),
     .fetch_handle(fetch_handle),
     .fetch_ready(fetch_ready),

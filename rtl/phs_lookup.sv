@@ -45,6 +45,10 @@ module phs_lookup
   output logic [6:0]    release_set,
   input  logic [3:0]    release_ways,
   output lookup_t       result,
+  output logic          upcoming_descriptor,
+  output logic [3:0]    upcoming_way,
+  output logic          upcoming_same_set,
+  output logic          upcoming_same_tag,
 
   output logic          init_done,
   output logic          busy,
@@ -77,7 +81,7 @@ module phs_lookup
   logic [127:0] desc_data;
   logic         desc_take;
   logic         event_valid;
-  logic [47:0]  event_data;
+  logic [48:0]  event_data;
   logic         event_take;
 
   phs_skid #(
@@ -95,8 +99,9 @@ module phs_lookup
     .out_take(desc_take)
   );
 
+  // The discard mark of a disabled block is taken with the event
   phs_skid #(
-    .WIDTH(48)
+    .WIDTH(49)
   ) u_event_skid (
     .clk(clk),
     .rst(rst),
@@ -104,7 +109,7 @@ module phs_lookup
     .allow(init_done),
     .in_valid(cmp_valid),
     .in_ready(cmp_ready),
-    .in_data(cmp_event),
+    .in_data({!enable, cmp_event}),
     .out_valid(event_valid),
     .out_data(event_data),
     .out_take(event_take)
@@ -158,7 +163,7 @@ module phs_lookup
 
   assign event_type = event_data[1:0];
   assign event_core = event_data[7:2];
-  assign event_discard = !enable || event_type == 2'd3 || 7'(event_core) >= 7'(NUM_CORES);
+  assign event_discard = event_data[48] || event_type == 2'd3 || 7'(event_core) >= 7'(NUM_CORES);
 
   always_comb begin
     slot_next = '0;
@@ -166,7 +171,7 @@ module phs_lookup
       slot_next.valid = 1'b1;
       slot_next.source = SOURCE_EVENT;
       slot_next.discard = event_discard;
-      slot_next.data = {80'b0, event_data};
+      slot_next.data = {80'b0, event_data[47:0]};
       slot_next.id = event_data[40:17];
       slot_next.set = event_data[14:8];
       slot_next.way = 4'b0001 << event_data[16:15];
@@ -356,9 +361,13 @@ module phs_lookup
       result_next.ways_valid[way] = stale[way] ? stale_valid[way] : way_word[way].valid;
     end
     result_next.ways_releasing = release_ways;
-    result_next.previous_same_set = compare_same_set[0];
     result_next.previous_same_tag = compare_same_tag[0];
   end
+
+  assign upcoming_descriptor = !by_handle;
+  assign upcoming_way = compare_slot.way;
+  assign upcoming_same_set = compare_same_set[0];
+  assign upcoming_same_tag = compare_same_tag[0];
 
   always_ff @(posedge clk) begin
     if (rst) begin

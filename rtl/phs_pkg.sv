@@ -72,7 +72,6 @@ package phs_pkg;
     context_t   word;
     logic [3:0] ways_valid;
     logic [3:0] ways_releasing;
-    logic       previous_same_set;
     logic       previous_same_tag;
   } lookup_t;
 
