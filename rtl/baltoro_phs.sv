@@ -343,6 +343,7 @@ module baltoro_phs
   phs_dispatch u_dispatch (
     .clk(clk),
     .rst(clk_rst),
+    .scan_en(scan_en),
     .ht_rd_valid(ht_rd_valid),
     .ht_rd_index(ht_rd_index),
     .ent_valid(ent_valid),
@@ -382,7 +383,7 @@ module baltoro_phs
   assign count_inc[COUNT_EVENTS] = event_accepted;
   assign idle = !lookup_busy && !update_busy && held_empty && release_idle && queue_empty;
 
-  // APB bus interface and crossing
+  // APB bus interface, crossing, registers and counters
   logic         clk_ready;
   logic         apb_req;
   logic         apb_req_write;
@@ -390,21 +391,11 @@ module baltoro_phs
   logic [31:0]  apb_req_wdata;
   logic [3:0]   apb_req_strb;
   logic         apb_ack;
-  logic [31:0]  ack_rdata;
-  logic         ack_error;
   logic         apb_pready_q;
-  logic         clk_req;
-  logic         clk_ack;
-
-  phs_sync #(
-    .WIDTH(1),
-    .RESET_VALUE(0)
-  ) u_ready_sync (
-    .clk(apb_clk),
-    .rst(apb_rst),
-    .d(init_done),
-    .q(clk_ready)
-  );
+  logic         acc_valid;
+  logic         acc_done;
+  logic         acc_error;
+  logic [31:0]  acc_rdata;
 
   phs_apb_if u_apb_if (
     .apb_clk(apb_clk),
@@ -426,50 +417,29 @@ module baltoro_phs
     .req_wdata(apb_req_wdata),
     .req_strb(apb_req_strb),
     .ack(apb_ack),
-    .ack_rdata(ack_rdata),
-    .ack_error(ack_error)
+    .ack_rdata(acc_rdata),
+    .ack_error(acc_error)
   );
 
   phs_apb_cdc u_apb_cdc (
     .clk(clk),
     .rst(clk_rst),
+    .clk_ready(init_done),
+    .clk_req(acc_valid),
+    .clk_ack(acc_done),
     .apb_clk(apb_clk),
     .apb_rst(apb_rst),
     .apb_req(apb_req),
     .apb_ack(apb_ack),
-    .clk_req(clk_req),
-    .clk_ack(clk_ack)
+    .apb_clk_ready(clk_ready)
   );
 
-  // Access on the rising request, acknowledge held until the request falls
-  logic request_seen;
-  logic acc_done;
-  logic acc_error;
-  logic [31:0] acc_rdata;
-
-  always_ff @(posedge clk) begin
-    if (clk_rst) begin
-      request_seen <= 1'b0;
-      clk_ack <= 1'b0;
-      ack_rdata <= 32'b0;
-      ack_error <= 1'b0;
-    end else begin
-      request_seen <= clk_req;
-      if (acc_done) begin
-        clk_ack <= 1'b1;
-        ack_rdata <= acc_rdata;
-        ack_error <= acc_error;
-      end else if (!clk_req) begin
-        clk_ack <= 1'b0;
-      end
-    end
-  end
-
-  // Registers and counters
-  phs_regs u_regs (
+  phs_regs #(
+    .NUM_CORES(NUM_CORES)
+  ) u_regs (
     .clk(clk),
     .rst(clk_rst),
-    .acc_valid(clk_req && !request_seen),
+    .acc_valid(acc_valid),
     .acc_write(apb_req_write),
     .acc_addr(apb_req_addr),
     .acc_wdata(apb_req_wdata),
