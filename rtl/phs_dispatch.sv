@@ -249,10 +249,11 @@ module phs_dispatch (
   assign {dsp_desc, dsp_core, dsp_ctx, dsp_handler, dsp_window} = head;
   assign queue_empty = !select_a_valid && !select_b_valid && !head_valid && !second_valid && !body_occupied;
 
-  // The core pick travels two edges behind the entry
+  // The core pick travels two edges behind the entry, and no more than eight credits exist
   always_ff @(posedge clk) begin
     if (!rst) begin
       assert (pick_valid == select_b_valid);
+      assert (credits <= CREDITS_AFTER_RESET);
     end
   end
 
