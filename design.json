@@ -1,6 +1,6 @@
 {
   "top": "baltoro_phs",
-  "files": ["rtl/phs_pkg.sv", "rtl/phs_sync.sv", "rtl/phs_reset_sync.sv", "rtl/phs_clock_gate.sv", "rtl/phs_ram_1r1w_128x64.sv", "rtl/phs_ram_sp_64x256.sv", "rtl/phs_skid.sv", "rtl/phs_lookup.sv", "rtl/phs_ctx_update.sv", "rtl/phs_pending.sv", "rtl/phs_release.sv", "rtl/phs_core_select.sv", "rtl/phs_dispatch.sv", "rtl/phs_counters.sv", "rtl/phs_regs.sv", "rtl/phs_apb_if.sv", "rtl/phs_apb_cdc.sv", "rtl/baltoro_phs.sv"],
+  "files": ["rtl/phs_pkg.sv", "rtl/phs_sync.sv", "rtl/phs_reset_sync.sv", "rtl/phs_clock_gate.sv", "rtl/phs_ram_1r1w_128x64.sv", "rtl/phs_ram_sp_64x256.sv", "rtl/phs_skid.sv", "rtl/phs_bit_map.sv", "rtl/phs_lookup.sv", "rtl/phs_ctx_update.sv", "rtl/phs_pending.sv", "rtl/phs_release.sv", "rtl/phs_core_select.sv", "rtl/phs_dispatch.sv", "rtl/phs_counters.sv", "rtl/phs_regs.sv", "rtl/phs_apb_if.sv", "rtl/phs_apb_cdc.sv", "rtl/baltoro_phs.sv"],
   "inc": [],
   "clocks": [
     {"port": "clk", "period_ns": 1.2, "target_ns": 1.2},

@@ -81,21 +81,19 @@ module phs_pending
 
   assign found_entry = {search_group, found_bit};
 
-  always_ff @(posedge clk) begin
-    if (rst) begin
-      free_map <= {{1023{1'b1}}, 1'b0};
-    end else begin
-      if (pool_push) begin
-        free_map[found_entry] <= 1'b0;
-      end
-      if (free_first_valid) begin
-        free_map[free_first_entry] <= 1'b1;
-      end
-      if (free_second_valid) begin
-        free_map[free_second_entry] <= 1'b1;
-      end
-    end
-  end
+  phs_bit_map #(
+    .GROUPS(32),
+    .SETS(2),
+    .RESET_VALUE({{1023{1'b1}}, 1'b0})
+  ) u_free_map (
+    .clk(clk),
+    .rst(rst),
+    .set_valid({free_second_valid, free_first_valid}),
+    .set_index({free_second_entry, free_first_entry}),
+    .clear_valid(pool_push),
+    .clear_index(found_entry),
+    .flags(free_map)
+  );
 
   // Group search, a cycle ahead of the bit search
   logic [4:0] lowest_group;

@@ -41,7 +41,7 @@ module phs_release
 );
 
   localparam int DEPTH = 4;
-  localparam int BUFFER = 4;
+  localparam int BUFFER = 3;
 
   // Walk record
   typedef struct packed {
@@ -301,25 +301,31 @@ module phs_release
   end
 
   // Message vectors
-  always_ff @(posedge clk) begin
-    if (rst) begin
-      active <= '0;
-      overflow <= '0;
-    end else begin
-      if (request.valid && !request.completion) begin
-        active[request.handle] <= 1'b1;
-      end
-      if (ending_valid) begin
-        active[closing.handle] <= 1'b0;
-      end
-      if (request.valid && !queue_push) begin
-        overflow[request.handle] <= 1'b1;
-      end
-      if (fetch_valid && fetch_ready) begin
-        overflow[fetch_handle] <= 1'b0;
-      end
-    end
-  end
+  phs_bit_map #(
+    .GROUPS(16),
+    .SETS(1)
+  ) u_active (
+    .clk(clk),
+    .rst(rst),
+    .set_valid(request.valid && !request.completion),
+    .set_index(request.handle),
+    .clear_valid(ending_valid),
+    .clear_index(closing.handle),
+    .flags(active)
+  );
+
+  phs_bit_map #(
+    .GROUPS(16),
+    .SETS(1)
+  ) u_overflow (
+    .clk(clk),
+    .rst(rst),
+    .set_valid(request.valid && !queue_push),
+    .set_index(request.handle),
+    .clear_valid(fetch_valid && fetch_ready),
+    .clear_index(fetch_handle),
+    .flags(overflow)
+  );
 
   // Ways of the compare-stage set, as they will stand in the update cycle
   always_comb begin
