@@ -33,7 +33,7 @@ $(FLOW)/1_synth.v: $(FLOW)/lib/removed.txt flow/synth.tcl flow/settings.tcl $(RT
 # Cell counts by unit, from a synthesis that keeps the hierarchy; not part of the flow
 synth-units: $(FLOW)/lib/removed.txt
 	$(call stage,1_synth_units,RTL_FILES="$(RTL_FILES)" NUM_CORES="$(NUM_CORES)" SYNTH_HIERARCHY=1 yosys -c flow/synth.tcl)
-	python3 scripts/unit_cells.py $(FLOW)/synth_units.txt
+	@awk '/^=== /{unit=$$2} /^ +[0-9]+ .*cells$$/{print unit, $$1}' $(FLOW)/synth_units.txt
 
 floorplan: $(FLOW)/2_1_floorplan.odb
 $(FLOW)/2_1_floorplan.odb: $(FLOW)/1_synth.v flow/floorplan.tcl flow/libs.tcl flow/settings.tcl

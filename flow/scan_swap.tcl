@@ -1,16 +1,23 @@
 # Scan flops: every DFFHQN becomes the SDFH of its size and Vt with its enable on scan_en.
-# The reset synchronizers stay plain; SI is stitched after global placement.
+# The reset synchronizers stay plain, found by their asynchronously cleared flops; SI is stitched after global placement.
 source flow/libs.tcl
 read_db build/flow/2_3_taps.odb
 
 set db [ord::get_db]
 set block [ord::get_db_block]
 set scan_en [[$block findBTerm scan_en] getNet]
+set reset_synchronizers {}
+foreach inst [$block getInsts] {
+    if {[string match DFFASRHQN* [[$inst getMaster] getName]]} {
+        dict set reset_synchronizers [file rootname [$inst getName]] 1
+    }
+}
+
 set swapped 0
 set kept 0
 foreach inst [$block getInsts] {
     if {![regexp {^DFFHQN(x\d)_ASAP7_75t_(\w+)$} [[$inst getMaster] getName] -> drive vt]} continue
-    if {[string match $unscanned_pattern [$inst getName]]} {
+    if {[dict exists $reset_synchronizers [file rootname [$inst getName]]]} {
         incr kept
         continue
     }

@@ -31,5 +31,4 @@ set scan_chains 8
 
 # Placement
 set place_density 0.62
-set unscanned_pattern *reset_sync*
 set clock_chains {clk {0 1 2 3 4 5 6} apb_clk {7}}

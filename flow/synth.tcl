@@ -26,6 +26,9 @@ if {[info exists ::env(NUM_CORES)] && $::env(NUM_CORES) ne ""} {
 read_slang {*}$slang_args {*}$::env(RTL_FILES)
 hierarchy -check -top baltoro_phs
 
+# Assertions are for simulation only
+chformal -remove
+
 # Generic synthesis
 synth -run begin:fine -top baltoro_phs {*}[expr {$::env(SYNTH_HIERARCHY) ? "" : "-flatten"}]
 opt -purge

@@ -318,8 +318,10 @@ def chains(block, path):
                     fail(f"chain {chain['index']} ends on the synchronizer first stage {last.getName()}")
     plain = [name for name, _ in flop_domain.items()
              if not block.findInst(name).getMaster().getName().startswith("SDFH")]
+    synchronizers = {name.rsplit(".", 1)[0] for name in plain
+                     if block.findInst(name).getMaster().getName().startswith("DFFASRHQN")}
     for name in plain:
-        if "reset_sync" not in name:
+        if name.rsplit(".", 1)[0] not in synchronizers:
             fail(f"flop {name} is not scanned and is no reset synchronizer flop")
     domains = sorted({chain["domain"] for chain in listed})
     print(f"scan: {len(listed)} chains in {domains}, {scanned} flops stitched, {len(plain)} plain flops")

@@ -22,3 +22,39 @@ model = ["models/fakeregfile_128x64.v"]
 [[macro]]
 name = "fakeram7_64x256"
 model = ["models/fakeram7_64x256.v"]
+
+# Crossings between clk and apb_clk
+[[crossing]]
+scheme = "synchroniser"
+from = ["apb_req$*", "acc_done$*", "u_apb_cdc.ready_flag$*", "u_apb_reset.retime_second$*", "u_clk_reset.retime_second$*"]
+gated_by = ["u_apb_cdc.apb_in_reset_clk$*", "u_apb_cdc.clk_in_reset_apb$*"]
+reason = "APB request and acknowledge, the clk domain's readiness, and each domain's reset into the other, each on a two-flop synchronizer; the handshake synchronizers are cleared while the other domain is in reset"
+
+[[crossing]]
+scheme = "qualified"
+from = ["apb_req_write$*", "apb_req_addr*", "apb_req_wdata*", "apb_req_strb*", "acc_rdata*", "acc_error$*"]
+reason = "APB payload and read data are held stable under the four-phase handshake and taken on the synchronized request or acknowledge"
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_n", "apb_rst_n"]
+modes = ["func"]
+reason = "each reset pin clears only its domain's reset synchronizer, which releases it on the domain's clock"
+
+[[crossing]]
+scheme = "other"
+from = ["rst_n", "apb_rst_n"]
+modes = ["shift"]
+reason = "in test mode the reset synchronizers are bypassed, so each reset pin is a timed input of the shift clock"
+
+# Scan
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops are swapped in after the floorplan and the eight chains are stitched after global placement"
+
+[[allow]]
+what = "unread_input"
+names = ["apb_pprot"]
+reason = "the APB4 protection bits are ignored by the specification"
