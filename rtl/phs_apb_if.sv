@@ -43,6 +43,7 @@ module phs_apb_if (
   assign status_read = !pwrite && paddr[11:2] == ADDR_STATUS;
   assign pending_status_read = !req_write && req_addr == ADDR_STATUS;
 
+  // Access sequence
   always_ff @(posedge apb_clk) begin
     if (apb_rst) begin
       state <= IDLE;
@@ -87,7 +88,7 @@ module phs_apb_if (
     end
   end
 
-  // Payload, held while req is up
+  // Request payload
   always_ff @(posedge apb_clk) begin
     if (start) begin
       req_write <= pwrite;

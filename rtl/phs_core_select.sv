@@ -42,7 +42,7 @@ module phs_core_select #(
     logic       spill_plus_one;
   } member_t;
 
-  // Tests upper == lower + 1 bit by bit, without a carry chain
+  // Carry-free test of upper == lower + 1
   function automatic logic one_above(input logic [5:0] upper, input logic [5:0] lower);
     logic [5:0] inverted;
     logic result;
@@ -137,7 +137,7 @@ module phs_core_select #(
     return result;
   endfunction
 
-  // Core loads and cluster sums, both registers
+  // Load and sum registers
   logic [5:0] load [NUM_CORES];
   logic [8:0] cluster_sum [CLUSTERS];
   logic [NUM_CORES-1:0] load_at_max;
@@ -148,7 +148,7 @@ module phs_core_select #(
     assign load_at_zero[core] = load[core] == 6'd0;
   end
 
-  // Select A: rank each cluster
+  // Cluster ranking
   logic [CLUSTERS-1:0][2:0] rank_best;
   logic [CLUSTERS-1:0][2:0] rank_backup;
   logic [CLUSTERS-1:0] rank_spill_plain;
@@ -160,7 +160,7 @@ module phs_core_select #(
     rank_t half [2];
     rank_t whole;
 
-    // A saturated load stays at 63 when picked again
+    // Saturated loads stay at 63
     for (genvar index = 0; index < 8; index++) begin : g_member
       if (index < PER_CLUSTER) begin : g_core
         logic [5:0] core_load;
@@ -191,7 +191,7 @@ module phs_core_select #(
     assign rank_spill_after_hit[cluster] = whole.backup_spill;
   end
 
-  // Select A: compare every pair of cluster sums
+  // Pairwise cluster sum compares
   logic sum_le [CLUSTERS][CLUSTERS];
   logic sum_lt [CLUSTERS][CLUSTERS];
   logic sum_le_plus_one [CLUSTERS][CLUSTERS];
@@ -243,13 +243,12 @@ module phs_core_select #(
     end
   end
 
-  // Previous pick, registered with pick_core. It counts towards a cluster sum only if
-  // its core was below 63, because a saturated load does not move.
+  // Previous pick
   logic [CLUSTERS-1:0] previous_cluster;
   logic [2:0] previous_member;
   logic [CLUSTERS-1:0] previous_counted;
 
-  // Select B: least-loaded cluster with the previous pick added
+  // Least-loaded cluster
   logic cluster_wins [CLUSTERS][CLUSTERS];
   logic [CLUSTERS-1:0] least_cluster;
 
@@ -274,7 +273,7 @@ module phs_core_select #(
     end
   end
 
-  // Select B: best core of each cluster with the previous pick added
+  // Best core per cluster
   logic [NUM_CORES-1:0] release_onehot;
   logic [CLUSTERS-1:0] hit;
   logic [CLUSTERS-1:0][2:0] member_pick;
@@ -306,7 +305,7 @@ module phs_core_select #(
     assign release_at_zero[cluster] = |(release_onehot[FIRST +: PER_CLUSTER] & load_at_zero[FIRST +: PER_CLUSTER]);
   end
 
-  // Select B: spill test and final pick
+  // Spill test and pick
   logic spill;
   logic use_least;
   logic [CLUSTERS-1:0] chosen_cluster;
@@ -344,6 +343,7 @@ module phs_core_select #(
     end else begin
       pick_valid <= stage_a_valid;
       previous_cluster <= picked_cluster;
+      // A pick onto a saturated core adds nothing to its cluster sum.
       previous_counted <= picked_cluster & ~member_at_max;
     end
   end
@@ -353,7 +353,7 @@ module phs_core_select #(
     previous_member <= chosen_member;
   end
 
-  // Load registers; a pick and a release on one core cancel
+  // Load registers
   for (genvar core = 0; core < NUM_CORES; core++) begin : g_load
     always_ff @(posedge clk) begin
       if (rst) begin
@@ -366,7 +366,7 @@ module phs_core_select #(
     end
   end
 
-  // Cluster sum registers, moved exactly as the loads move
+  // Cluster sum registers
   logic [CLUSTERS-1:0] sum_up;
   logic [CLUSTERS-1:0] sum_down;
   logic [CLUSTERS-1:0] pick_saturated;
@@ -389,14 +389,16 @@ module phs_core_select #(
     end
   end
 
-  // Saturation count. Two saturations in one cycle give two pulses, but a second
-  // double in the next cycle loses one count.
+  // Saturation count
   logic saturated_now;
   logic saturated_twice;
   logic error_deferred;
 
   assign saturated_now = |pick_saturated | |release_saturated;
   assign saturated_twice = |pick_saturated & |release_saturated;
+
+  // Two saturations in one cycle give two pulses, but a second double in the next
+  // cycle loses one count.
 
   always_ff @(posedge clk) begin
     if (rst) begin

@@ -22,6 +22,7 @@ module phs_counters #(
     end
   end
 
+  // Counters
   for (genvar counter = 0; counter < COUNT; counter++) begin : g_count
     always_ff @(posedge clk) begin
       if (rst) begin
@@ -32,6 +33,7 @@ module phs_counters #(
     end
   end
 
+  // Read mux
   always_comb begin
     value = '0;
     for (int counter = 0; counter < COUNT; counter++) begin

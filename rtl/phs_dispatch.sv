@@ -37,7 +37,7 @@ module phs_dispatch (
   localparam int ENTRY_BITS = 128 + 6 + 9 + 64 + 64;
   localparam logic [3:0] CREDITS_AFTER_RESET = 4'd8;
 
-  // Handler table; a write waits for a cycle without a read
+  // Handler table
   logic table_write;
   logic [255:0] table_word;
 
@@ -60,7 +60,7 @@ module phs_dispatch (
     end
   end
 
-  // Edge 5: handler address of the event's kind
+  // Handler address by kind
   logic [63:0] kind_handler;
 
   always_comb begin
@@ -92,7 +92,7 @@ module phs_dispatch (
     select_a_window <= table_word[255:192];
   end
 
-  // Edge 6: carried forward while the core is picked
+  // Carried to edge 6
   logic         select_b_valid;
   logic [127:0] select_b_desc;
   logic [8:0]   select_b_ctx;
@@ -114,7 +114,7 @@ module phs_dispatch (
     select_b_window <= select_a_window;
   end
 
-  // Edge 7: the arriving entry
+  // Entry written at edge 7
   logic                  incoming_valid;
   logic [ENTRY_BITS-1:0] incoming;
 
@@ -156,7 +156,7 @@ module phs_dispatch (
     end
   end
 
-  // Output registers, each behind its own clock gate
+  // Gated output registers
   logic head_clock;
   logic second_clock;
 
@@ -182,7 +182,7 @@ module phs_dispatch (
     second <= body_occupied ? body_head : incoming;
   end
 
-  // Queue body, one clock gate per entry
+  // Gated queue body
   logic [BODY-1:0]       write_slot;
   logic [BODY-1:0]       read_slot;
   logic [BODY-1:0][ENTRY_BITS-1:0] body;
@@ -233,7 +233,7 @@ module phs_dispatch (
     end
   end
 
-  // Credits: taken at admission, returned at each transfer or when nothing dispatches
+  // Credits
   assign dsp_fire = head_valid && dsp_ready;
 
   always_ff @(posedge clk) begin
@@ -249,7 +249,7 @@ module phs_dispatch (
   assign {dsp_desc, dsp_core, dsp_ctx, dsp_handler, dsp_window} = head;
   assign queue_empty = !select_a_valid && !select_b_valid && !head_valid && !second_valid && !body_occupied;
 
-  // The core pick travels two edges behind the entry, and no more than eight credits exist
+  // Pipeline and credit checks
   always_ff @(posedge clk) begin
     if (!rst) begin
       assert (pick_valid == select_b_valid);

@@ -42,7 +42,7 @@ module phs_regs #(
   localparam int COUNTERS = 11;
   localparam logic [23:0] ID_TAG = 24'h504853;
 
-  // Capture of the crossing payload; it is stable while the request is up
+  // Crossing payload capture
   logic        access_pending;
   logic        access_write;
   logic [9:0]  access_addr;
@@ -93,17 +93,19 @@ module phs_regs #(
   assign read_only = hit_status || hit_counter || hit_id;
   assign known = hit_ctrl || hit_status || hit_thresh || hit_seed || hit_ht_write || hit_ht_data || hit_counter || hit_id;
 
-  // Verdict: before the sweep has ended only a STATUS read passes, and it returns 0
+  // Verdict
   logic seed_allowed;
   logic refused;
   logic applied;
 
   assign seed_allowed = !enable && idle && valid_contexts == '0;
+
+  // Before the sweep has ended only a STATUS read passes, and it returns 0.
   assign refused = !init_done ? !(hit_status && !access_write)
                  : !known || (access_write && read_only) || (access_write && hit_seed && !seed_allowed);
   assign applied = access_pending && access_write && !refused;
 
-  // Register writes, byte by byte over the register's current value
+  // Byte-wise register writes
   logic [31:0] ht_data [8];
   logic [31:0] read_value;
   logic [31:0] merged;
@@ -146,7 +148,7 @@ module phs_regs #(
     assign ht_wr_data[32 * word +: 32] = ht_data[word];
   end
 
-  // Table write: the request waits for a free table cycle
+  // Handler-table write request
   always_ff @(posedge clk) begin
     if (rst) begin
       ht_wr_req <= 1'b0;
@@ -200,7 +202,7 @@ module phs_regs #(
     end
   end
 
-  // Acknowledge; an applied table write answers when the dispatch reports it done
+  // Acknowledge and verdict
   always_ff @(posedge clk) begin
     if (rst) begin
       acc_done <= 1'b0;
