@@ -1,57 +1,55 @@
-// Four-phase request and acknowledge between the apb_clk and clk domains, as levels.
-// Each side's synchronizer is held clear while the other domain is in reset, so a reset
-// of one domain alone can neither create a request nor leave a stale acknowledge. The
-// clk domain's readiness crosses on a synchronizer of its own that no reset clears,
-// so an access in the first apb_clk cycle after an APB reset already sees it.
+// Four-phase request and acknowledge between the apb_clk and clk domains. Each side's
+// handshake flops are held clear while the other side is in reset (or, seen from the
+// APB side, while the clk domain is not ready), so a reset of one domain alone can
+// neither create a request nor leave a stale acknowledge.
 module phs_apb_cdc (
   input  logic clk,
   input  logic rst,
+  input  logic clk_ready,
+  output logic clk_req,
+  input  logic clk_ack,
   input  logic apb_clk,
   input  logic apb_rst,
   input  logic apb_req,
   output logic apb_ack,
-  output logic clk_req,
-  input  logic clk_ack,
-  input  logic clk_ready,
   output logic apb_clk_ready
 );
 
-  // Request into the clk domain
-  logic apb_in_reset_clk;
+  // clk side: the APB domain's reset and the request
+  logic apb_in_reset;
+  logic clear_clk_side;
+  logic request_level;
+  logic request_seen;
+  logic acknowledge;
+  logic ready_flag;
 
   phs_sync u_apb_reset_sync (
     .clk(clk),
     .rst(1'b0),
     .d(apb_rst),
-    .q(apb_in_reset_clk)
+    .q(apb_in_reset)
   );
+
+  assign clear_clk_side = rst || apb_in_reset;
 
   phs_sync u_request_sync (
     .clk(clk),
-    .rst(rst || apb_in_reset_clk),
+    .rst(clear_clk_side),
     .d(apb_req),
-    .q(clk_req)
+    .q(request_level)
   );
 
-  // Acknowledge into the APB domain
-  logic clk_in_reset_apb;
+  always_ff @(posedge clk) begin
+    if (clear_clk_side) begin
+      request_seen <= 1'b0;
+      acknowledge <= 1'b0;
+    end else begin
+      request_seen <= request_level;
+      acknowledge <= (acknowledge || clk_ack) && request_level;
+    end
+  end
 
-  phs_sync u_clk_reset_sync (
-    .clk(apb_clk),
-    .rst(1'b0),
-    .d(rst),
-    .q(clk_in_reset_apb)
-  );
-
-  phs_sync u_acknowledge_sync (
-    .clk(apb_clk),
-    .rst(apb_rst || clk_in_reset_apb),
-    .d(clk_ack),
-    .q(apb_ack)
-  );
-
-  // Readiness of the clk domain
-  logic ready_flag;
+  assign clk_req = request_level && !request_seen;
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -61,11 +59,23 @@ module phs_apb_cdc (
     end
   end
 
+  // APB side: the clk domain's readiness and the acknowledge
+  logic clear_apb_side;
+
   phs_sync u_ready_sync (
     .clk(apb_clk),
     .rst(1'b0),
     .d(ready_flag),
     .q(apb_clk_ready)
+  );
+
+  assign clear_apb_side = apb_rst || !apb_clk_ready;
+
+  phs_sync u_acknowledge_sync (
+    .clk(apb_clk),
+    .rst(clear_apb_side),
+    .d(acknowledge),
+    .q(apb_ack)
   );
 
 endmodule
