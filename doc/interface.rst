@@ -370,7 +370,11 @@ counted in ``LOAD_ERR``. The load of a cluster is the sum of its cores' loads.
   cluster 0 the more loaded one.
 
 The load is taken when the dispatch is decided, six cycles after the descriptor was
-accepted and one cycle before ``dsp_valid`` can rise, not at the dispatch transfer.
+accepted and one cycle before ``dsp_valid`` can rise, not at the dispatch transfer. A done
+event or a core-free frees its load unit when it leaves the update stage. A pick sees
+every earlier pick and every load unit freed by an earlier event, but not one freed in
+the cycle of its own request (a replay that fills the slot of a done event), so exact core
+choices under load depend on that timing and a bench checks them only in idle cases.
 
 Throughput and latency
 ~~~~~~~~~~~~~~~~~~~~~~
@@ -481,7 +485,8 @@ effect.
      - RO
      - [7:0] ``NUM_CORES``, [31:8] 0x504853
 
-Counters are 32 bits wide, wrap, and are cleared only by ``rst_n``.
+Counters are 32 bits wide, wrap, and are cleared only by ``rst_n``. An increment shows
+in a read one cycle after its event.
 
 While ``CTRL.enable`` is 0, no descriptor is accepted, and completion events are accepted
 and discarded (``EVENT_DROP``) without changing any context or load. Software sets enable
@@ -499,7 +504,11 @@ Handler-table write
 ~~~~~~~~~~~~~~~~~~~
 
 A write to ``HT_WRITE`` is performed in the first cycle in which the dispatch does not
-read the table, and ``apb_pready`` follows it. The entry changes whole in that cycle.
+read the table, and ``apb_pready`` follows it. The entry changes whole in that cycle. The
+entry written is ``HT_WRITE[5:0]`` after the write's byte strobes, so a write with
+``apb_pstrb[0]`` at 0 copies the data into the entry written before. Because the table
+keeps its contents through ``rst_n``, a write that the table has taken when ``rst_n``
+falls keeps its effect although the access ends with ``apb_pslverr``.
 
 Where requests meet
 -------------------
