@@ -147,7 +147,7 @@ module phs_release
   assign closing_free = !closing_valid || ending_valid;
   assign walk_done = (walk_at_tail && (closing_free || closing_again)) || (start_read && walk.completion);
   assign load_closing = closing_valid && closing_again && (!walk_valid || walk_done);
-  assign load_queue = !load_closing && (!walk_valid || walk_done) && queue_count != 3'd0;
+  assign load_queue = !walk_valid && !(closing_valid && closing_again) && queue_count != 3'd0;
   assign queue_pop = load_queue;
 
   assign read_valid = chain || start_read;
@@ -161,16 +161,10 @@ module phs_release
       flight_valid <= 1'b0;
     end else begin
       flight_valid <= read_valid;
-      if (read_valid) begin
-        flight_entry <= read_entry;
-        flight_walk <= walk;
-      end
 
       // Position and tail of the walk
       if (walk_valid) begin
-        if (chain) begin
-          walk.position <= chain_entry;
-        end else if (flight_valid && flight_walk.handle == walk.handle && !walk.completion) begin
+        if (flight_valid && flight_walk.handle == walk.handle && !walk.completion) begin
           walk.position <= read_word.next;
         end
         if (walk_append) begin
@@ -212,6 +206,14 @@ module phs_release
       end else if (walk_done) begin
         walk_valid <= 1'b0;
       end
+    end
+  end
+
+  // A chained read belongs to the walk already in flight, so only a started read loads it
+  always_ff @(posedge clk) begin
+    flight_entry <= read_entry;
+    if (start_read) begin
+      flight_walk <= walk;
     end
   end
 
