@@ -390,7 +390,16 @@ module phs_release
     end
   end
 
-  assign fetch_valid = fetch_pending && queue_room;
+  // A fetch claims its FIFO place only when no request is pushed in the same cycle
+  assign fetch_valid = fetch_pending && queue_count + fetch_reserved + 3'(request.valid) < 3'(DEPTH);
+
+  // The FIFO and the buffer never overflow
+  always_ff @(posedge clk) begin
+    if (!rst) begin
+      assert (queue_count + fetch_reserved <= 3'(DEPTH));
+      assert (buffer_count <= 3'(BUFFER));
+    end
+  end
 
   assign idle = !walk_valid && !closing_valid && !flight_valid && queue_count == 3'd0
     && buffer_count == 3'd0 && fetch_reserved == 3'd0 && overflow_group == 16'b0 && !fetch_pending;
