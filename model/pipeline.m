@@ -4,7 +4,7 @@ const
   WAYS: 2;              -- one set, every message hashes to it
   MSGS: 2;
   MAXPAY: 2;
-  ENTRIES: 4;           -- pending entries 1 to 4, entry 0 means none
+  ENTRIES: 5;           -- pending entries 1 to 5, entry 0 means none
   RUNNING: 5;
   RESETS: 1;
 
@@ -13,6 +13,13 @@ const
   NOTICE_HOLDS_FINISH: true;-- an append notice at the finishing edge keeps the release open
   SOFTWARE_WAITS: true;     -- enable is set only when no handler from before rst_n runs
   FORWARD_EDGE_6: true;     -- compare forwards the update that is written at the read edge
+
+  -- hand-over: false, the notice acts at edge 4 and holds the finish; true, the notice is
+  -- registered and acts at edge 5, and a walk at its tail waits in a closing state whose
+  -- end the update stage sees in the same cycle
+  CLOSING_SLOT: false;
+  CLOSING_SEES_NOTICE: true;  -- a closing walk does not end with a notice for it registered
+  UPDATE_SEES_END: true;      -- the update stage sees a closing walk end in the same cycle
 
 type
   msg_t: 0..MSGS-1;
@@ -74,6 +81,9 @@ type
     pending_valid: boolean;
     pending_entry: entry_t;
     pending_word: held_t;
+    notice_valid: boolean;
+    notice_way: way_t;
+    notice_tail: entry_t;
   end;
 
   request_t: record
@@ -95,6 +105,7 @@ type
     read_word: held_t;
     replay_valid: boolean;
     replay_word: held_t;
+    closing: boolean;
   end;
 
   handler_t: record
@@ -201,6 +212,14 @@ begin
        | (stage_c.event.valid & stage_c.event.kind = FETCH & stage_c.event.way = w);
 end;
 
+-- a closing walk ends at this edge, seen by the update stage in the same cycle
+function ending_now(): boolean;
+begin
+  return CLOSING_SLOT & engine.active & engine.closing
+       & !engine.replay_valid & !engine.read_valid
+       & !(CLOSING_SEES_NOTICE & stage_4.notice_valid & stage_4.notice_way = engine.way);
+end;
+
 procedure clear_word(var x: word_t);
 begin
   undefine x;
@@ -225,6 +244,7 @@ begin
   engine.active := false;
   engine.read_valid := false;
   engine.replay_valid := false;
+  engine.closing := false;
 end;
 
 function same_word(x: word_t; y: word_t): boolean;
@@ -315,6 +335,9 @@ var out_kind: kind_t;
 var engine_way: way_t;
 var replay_word: held_t;
 var macro_read: words_t;
+var apply_notice: boolean;
+var apply_way: way_t;
+var apply_tail: entry_t;
 begin
   -- a read and a write of one address at one edge return the old word
   macro_read := context;
@@ -336,6 +359,7 @@ begin
   undefine next_4;
   next_4.context.valid := false;
   next_4.pending_valid := false;
+  next_4.notice_valid := false;
   undefine request;
   request.valid := false;
   notice := false;
@@ -375,7 +399,10 @@ begin
     if hit then
       x := words[w];
       -- hand-over: the list ended when no payload release is waiting or active
-      if x.releasing & !payload_release[w] then
+      if x.releasing & (!payload_release[w] | (UPDATE_SEES_END & ending_now() & engine.way = w)) then
+        cover "list ended by a descriptor" e.kind = PAYLOAD | e.kind = COMPLETION;
+        cover "list ended by a done event" e.kind = HANDLER_DONE;
+        cover "list ended in the closing cycle" !CLOSING_SLOT | payload_release[w];
         x.releasing := false;
         x.head := x.tail;
       endif;
@@ -440,6 +467,7 @@ begin
             taken_1 := take_a;
           endif;
           if x.releasing then
+            cover "payload appended to a list in release" true;
             notice := true;
             notice_way := w;
             notice_tail := x.tail;
@@ -473,6 +501,7 @@ begin
         endif;
       else
         assert x.head = x.tail & !x.releasing "direct completion with entries held";
+        cover "direct completion frees the sentinel" x.tail != 0;
         if x.tail != 0 then freed_by_update := x.tail; endif;
         x.head := 0;
         x.tail := 0;
@@ -519,6 +548,7 @@ begin
         x.count := x.count - 1;
         if x.count = 0 & x.completion_held then
           assert x.head = x.tail & !x.releasing "count zero during a payload release";
+          cover "completion released by a handler-done" true;
           x.completion_held := false;
           x.completion_dispatched := true;
           request.valid := true;
@@ -532,7 +562,10 @@ begin
 
     case FETCH:
       assert hit "fetch finds no context";
+      cover "fetch finds the FIFO full" parked[w] & fifo.valid;
       if parked[w] & !fifo.valid then
+        cover "fetch of a parked completion release" !payload_release[w];
+        cover "fetch of a parked payload release" payload_release[w];
         next_parked[w] := false;
         request.valid := true;
         request.way := w;
@@ -547,6 +580,12 @@ begin
       endif;
     endswitch;
 
+    if notice & CLOSING_SLOT then
+      next_4.notice_valid := true;
+      next_4.notice_way := notice_way;
+      next_4.notice_tail := notice_tail;
+    endif;
+
     if hit | e.kind = HEADER then
       next_4.context.valid := true;
       next_4.context.way := w;
@@ -560,12 +599,15 @@ begin
     if !fifo.valid then
       next_fifo := request;
     else
+      cover "request parked" true;
       next_parked[request.way] := true;
     endif;
   endif;
 
   -- replay in a slot that does not dispatch
   issue_replay := !dispatching & engine.replay_valid & credit;
+  cover "replay waits for a credit" !dispatching & engine.replay_valid & !credit;
+  cover "replay waits for a slot" dispatching & engine.replay_valid;
 
   -- release engine
   if issue_replay then
@@ -576,6 +618,19 @@ begin
   freed_by_engine := 0;
   finishing := false;
   popped := false;
+  if CLOSING_SLOT then
+    apply_notice := stage_4.notice_valid;
+    if apply_notice then
+      apply_way := stage_4.notice_way;
+      apply_tail := stage_4.notice_tail;
+    endif;
+  else
+    apply_notice := notice;
+    if apply_notice then
+      apply_way := notice_way;
+      apply_tail := notice_tail;
+    endif;
+  endif;
 
   if engine.active then
     -- read data registered, entry freed
@@ -602,6 +657,9 @@ begin
         read_entry := engine.cursor;
       endif;
     endif;
+    -- with the registered notice the write always comes first, so the stall is never needed
+    cover "engine read held by the pending write"
+      CLOSING_SLOT | (read_entry != 0 & stage_4.pending_valid & stage_4.pending_entry = read_entry);
     if read_entry != 0 & STALL_ON_WRITE & stage_4.pending_valid & stage_4.pending_entry = read_entry then
       read_entry := 0;
     endif;
@@ -618,9 +676,16 @@ begin
     endif;
 
     -- finish once the last replay leaves
-    if !engine.read_valid & read_entry = 0 & (!engine.replay_valid | issue_replay) then
+    if CLOSING_SLOT & engine.kind = PAYLOADS then
+      if engine.closing then
+        finishing := ending_now();
+      elsif !engine.read_valid & read_entry = 0 & engine.cursor = engine.tail
+          & !(apply_notice & apply_way = engine.way) then
+        next_engine.closing := true;
+      endif;
+    elsif !engine.read_valid & read_entry = 0 & (!engine.replay_valid | issue_replay) then
       if (engine.kind = PAYLOADS & engine.cursor = engine.tail) | (engine.kind = LAST & engine.cursor = 0) then
-        if NOTICE_HOLDS_FINISH & notice & notice_way = engine.way then
+        if NOTICE_HOLDS_FINISH & apply_notice & apply_way = engine.way then
         else
           finishing := true;
         endif;
@@ -644,20 +709,27 @@ begin
     next_engine.tail := fifo.tail;
     next_engine.read_valid := false;
     next_engine.replay_valid := false;
+    next_engine.closing := false;
     undefine next_fifo;
     next_fifo.valid := false;
   endif;
 
   -- append notice follows the request
-  if notice then
-    if engine.active & engine.way = notice_way & !finishing then
+  if apply_notice then
+    cover "notice at the edge the walk reaches its tail" engine.active & engine.way = apply_way & engine.cursor = engine.tail;
+    cover "notice reopens a closing walk" !CLOSING_SLOT | (engine.active & engine.way = apply_way & engine.closing);
+    cover "notice to a request popped at that edge" popped & fifo.way = apply_way;
+    cover "notice to a queued request" fifo.valid & fifo.way = apply_way & !popped;
+    cover "notice for a parked request" parked[apply_way];
+    if engine.active & engine.way = apply_way & !finishing then
       assert engine.kind = PAYLOADS "append during a completion release";
-      next_engine.tail := notice_tail;
-    elsif popped & fifo.way = notice_way then
-      next_engine.tail := notice_tail;
-    elsif fifo.valid & fifo.way = notice_way then
-      next_fifo.tail := notice_tail;
-    elsif parked[notice_way] then
+      next_engine.tail := apply_tail;
+      next_engine.closing := false;
+    elsif popped & fifo.way = apply_way then
+      next_engine.tail := apply_tail;
+    elsif fifo.valid & fifo.way = apply_way then
+      next_fifo.tail := apply_tail;
+    elsif parked[apply_way] then
     else
       error "append notice finds no release";
     endif;
@@ -810,6 +882,7 @@ ruleset s: slot_t do
       if running[s].kind = PAYLOAD then input.index := running[s].index; endif;
     endif;
     input.dropped := !enable;
+    cover "done event dropped while disabled" !enable;
     undefine running[s];
     clock(input, true);
   endrule;
@@ -847,6 +920,7 @@ begin
   undefine stage_4;
   stage_4.context.valid := false;
   stage_4.pending_valid := false;
+  stage_4.notice_valid := false;
   clear_writeback(stage_5);
   clear_writeback(stage_6);
   undefine pending;
@@ -907,3 +981,7 @@ liveness "drained"
   & forall v: entry_t do v = 0 | free[v] endforall
   & !stage_a.event.valid & !stage_b.event.valid & !stage_c.event.valid
   & !engine.active & !fifo.valid;
+
+cover "pending store too full for a descriptor"
+  enable & free_count() < reserved() + 2
+  & exists m: msg_t do progress[m].sent < payloads(m) + 2 endexists;

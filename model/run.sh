@@ -1,8 +1,8 @@
 #!/bin/sh
-# Build and run the rumur models; fails on a missing tool, a model error or a run past its limit
+# Build and run the protocol models with rumur
 set -eu
 
-for tool in rumur cc timeout; do
+for tool in rumur cc sed timeout; do
   if ! command -v "$tool" >/dev/null 2>&1; then
     echo "model: $tool not found" >&2
     exit 1
@@ -14,9 +14,19 @@ out="$root/build/model"
 limit=${MODEL_SECONDS:-600}
 mkdir -p "$out"
 
+cp "$root/model/messages.m" "$out/messages.m"
+cp "$root/model/pipeline.m" "$out/pipeline.m"
+
+# The pipeline model runs once for each hand-over design.
+sed 's/^\(  CLOSING_SLOT: \)false;/\1true;/' "$root/model/pipeline.m" > "$out/pipeline_closing.m"
+if ! grep -q '^  CLOSING_SLOT: true;' "$out/pipeline_closing.m"; then
+  echo "model: CLOSING_SLOT not found in pipeline.m" >&2
+  exit 1
+fi
+
 status=0
-for name in messages pipeline; do
-  rumur --threads 4 --deadlock-detection off --output "$out/$name.c" "$root/model/$name.m"
+for name in messages pipeline pipeline_closing; do
+  rumur --threads 4 --deadlock-detection off --output "$out/$name.c" "$out/$name.m"
   cc -O2 -mcx16 -o "$out/$name" "$out/$name.c" -lpthread
 
   start=$(date +%s)
