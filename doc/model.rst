@@ -199,7 +199,8 @@ written loses an append made at the edge at which the engine finishes (counterex
    fetch of a parked handle builds a payload release from the forwarded head and tail if the
    payload-release bit is set, and a completion release of the tail entry otherwise. If the
    FIFO is full again when the fetch reaches the update stage, the handle stays parked and is
-   fetched again.
+   fetched again. A design that reserves the FIFO place when it issues the fetch needs no
+   second fetch, which keeps the plan's one input slot per message.
 7. Pending entries. Entries are taken at the update stage, lowest free first, from the map
    as registered, against the two reserved at admission. A descriptor is admitted while the
    free entries number at least two more than twice the descriptors in edges 1 to 3. A held
