@@ -83,10 +83,12 @@ enable, while the handlers already running go on and send their done events late
 
 The context keeps the fields of the context word: header done, outstanding count,
 completion held, completion dispatched, the held list and a release request. The release
-engine is one rule per context, so requests are served in any order. The model includes the
-completion without payloads that arrives while its header handler still runs (held, then
-released by the header-done), and the completion held behind a running payload and released
-by the handler-done that zeroes the count (R2 of the design review).
+engine is one rule per context, so requests are served in any order. Cover properties make
+the run fail unless it reaches the completion without payloads that arrives while its header
+handler still runs (held, then released by the header-done), the completion held behind a
+running payload and released by the handler-done that zeroes the count (R2 of the design
+review), a full set, a late payload, an ID reused after its context was freed, and a done
+event of a handler from before ``rst_n`` discarded while disabled.
 
 Pipeline model
 --------------

@@ -167,7 +167,7 @@ begin
     endif;
   endfor;
   if !found then
-    -- DROP_FULL
+    cover "header finds the set full" true;
     progress[m].retired := true;
     return;
   endif;
@@ -182,6 +182,7 @@ begin
   contexts[free_way].held_count := 0;
   contexts[free_way].request := NO_REQUEST;
   progress[m].allocated := true;
+  cover "ID reused after its context was freed" m = 2 & progress[0].allocated;
   dispatch(m, HEADER, 1, free_way);
 end;
 
@@ -215,7 +216,7 @@ begin
   w := find_context(m);
   alias c: contexts[w] do
     if c.completion_held | c.completion_dispatched then
-      -- DROP_LATE
+      cover "late payload counted in DROP_LATE" true;
       assert late "payload of a live message counted late";
       return;
     endif;
@@ -245,6 +246,8 @@ begin
       error "second completion";
     endif;
     if !c.header_done | c.count > 0 then
+      cover "completion without payloads held while the header handler runs" !c.header_done & payloads(m) = 0;
+      cover "completion held behind a running payload" c.header_done;
       c.completion_held := true;
     else
       c.completion_dispatched := true;
@@ -287,7 +290,7 @@ ruleset s: slot_t do
     undefine running[s];
 
     if !enable then
-      -- EVENT_DROP
+      cover "done event of a handler from before rst_n dropped" h.epoch != epoch;
       return;
     endif;
     alias c: contexts[h.way] do
@@ -303,6 +306,7 @@ ruleset s: slot_t do
         if c.held_count > 0 then
           c.request := PAYLOAD_RELEASE;
         elsif c.completion_held then
+          cover "completion released by the header-done" true;
           assert c.count = 0 "completion held behind a count with no payload held";
           c.request := COMPLETION_RELEASE;
         endif;
@@ -317,6 +321,7 @@ ruleset s: slot_t do
         progress[h.msg].ended[h.index] := true;
         c.count := c.count - 1;
         if ZERO_RELEASE & c.count = 0 & c.completion_held then
+          cover "completion released by a handler-done" true;
           assert c.held_count = 0 & c.request = NO_REQUEST "count zero with payloads held";
           c.request := COMPLETION_RELEASE;
         endif;
