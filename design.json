@@ -19,7 +19,7 @@
                          "+test=r8_random_ready,r8_reset_offer",
                          "+test=r6_core_reset,s5_reset_drain,s6_reset_write",
                          "+test=r6_apb_reset",
-                         "+test=r7_seed,registers",
+                         "+test=r7_seed,registers,age",
                          "+test=notice_holds_finish,stall_on_write,forward_edge_6,software_waits"]},
   "spec": "doc/plan.rst",
   "model": "tb/phs_model.sv",

@@ -640,7 +640,7 @@ package phs_model_pkg;
         value = table_pending[entry];
         if ((handler === value[64 * kind +: 64]) && (window === value[255:192])) return;
         if (match_new || (match_old && first_valid <= table_write_end[entry])) return;
-        fail($sformatf("%s: handler %h window %h while entry %0d is being written (neither value)", where, handler, window, entry));
+        fail($sformatf("%s: entry %0d is being written and handler %h window %h match neither value", where, entry, handler, window));
         return;
       end
       if (table_either[entry]) begin
@@ -653,23 +653,23 @@ package phs_model_pkg;
           table_either[entry] = 0;
           return;
         end
-        fail($sformatf("%s: handler %h window %h matches neither value of entry %0d", where, handler, window, entry));
+        fail($sformatf("%s: entry %0d, handler %h window %h match neither value", where, entry, handler, window));
         return;
       end
       if (accepted > table_write_end[entry]) begin
         if (!match_new) begin
-          fail($sformatf("%s: handler %h window %h, entry %0d holds %h", where, handler, window, entry, table_new[entry]));
+          fail($sformatf("%s: entry %0d, handler %h window %h, the entry holds %h", where, entry, handler, window, table_new[entry]));
         end
         return;
       end
       if (first_valid < table_write_start[entry] && table_old_known[entry]) begin
         if (!match_old) begin
-          fail($sformatf("%s: handler %h window %h, entry %0d held %h before its write", where, handler, window, entry, table_old[entry]));
+          fail($sformatf("%s: entry %0d, handler %h window %h, the entry held %h before its write", where, entry, handler, window, table_old[entry]));
         end
         return;
       end
       if (!match_new && !match_old) begin
-        fail($sformatf("%s: handler %h window %h is neither the old nor the new entry %0d (a mixture)", where, handler, window, entry));
+        fail($sformatf("%s: entry %0d, handler %h window %h is neither the old nor the new entry (a mixture)", where, entry, handler, window));
       end
     endfunction
 
@@ -730,8 +730,13 @@ package phs_model_pkg;
           if (low[index] == high[index]) loads = {loads, $sformatf(" %0d", low[index])};
           else loads = {loads, $sformatf(" %0d..%0d", low[index], high[index])};
         end
-        fail($sformatf("%s: core %0d breaks the pick rule (%s, preferred cluster %0d, spill %0d); loads before the pick:%s",
-                       where, core, header ? "header" : "payload or completion", preferred, spill, loads));
+        if (header) begin
+          fail($sformatf("%s: header on core %0d breaks the pick rule (spill %0d); loads before the pick:%s",
+                         where, core, spill, loads));
+        end else begin
+          fail($sformatf("%s: core %0d breaks the pick rule (preferred cluster %0d, spill %0d); loads before the pick:%s",
+                         where, core, preferred, spill, loads));
+        end
       end
     endfunction
 

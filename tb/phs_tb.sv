@@ -283,6 +283,8 @@ module phs_tb;
       end
     end
 
+    if (scan_out !== 8'h00 && cycle > 2) fail("scan_out is not 0 in functional use");
+
     if (rst_n && in_ready && !model.enable && !model.enable_changing) begin
       fail("in_ready high while CTRL.enable is 0");
     end
@@ -1209,6 +1211,7 @@ module phs_tb;
 
   // R4: more than 63 payloads outstanding on one message, held and then running
   task automatic test_r4_deep_count();
+    bit [31:0] value;
     bit [23:0] id;
     power_up();
     time_header = 20;
@@ -1223,6 +1226,8 @@ module phs_tb;
     send_completion(id);
     wait_accepted(102, 1000, "r4_deep_count");
     clk_cycles(20);
+    reg_read(STATUS, value);
+    if (value[1] !== 1'b0 || value[25:16] != 1) fail($sformatf("r4_deep_count: STATUS %h with 101 descriptors held", value));
     void'(release_held(id, KIND_HEADER, -1, 1, cycle + 2));
     hold_header.delete(id);
     wait_idle(40, 4000, "r4_deep_count release");
@@ -2011,6 +2016,38 @@ module phs_tb;
     check_drained("software_waits");
   endtask
 
+  // A descriptor behind a stream of completion events enters once it has waited THRESH.age
+  task automatic test_age();
+    bit [23:0] id;
+    int index;
+    longint waited;
+    power_up();
+    time_header = 20;
+    time_payload = 400;
+    enable_block();
+    id = 24'he00001;
+    send_header(id, 1);
+    wait_idle(40, 2000, "age header");
+    for (int round = 0; round < 2; round++) begin
+      int age;
+      age = round ? 16 : 3;
+      reg_write(THRESH, 32'h0000_0008 | (32'(age) << 8));
+      // reserved-type events change nothing and fill every slot
+      for (int event_index = 0; event_index < 400; event_index++) push_event(event_word(3, 0, 9'd0, 24'd0, 1'b0));
+      for (int payload = 0; payload < 6; payload++) send_payload(id, cycle + 20 + 40 * payload);
+      wait_idle(20, 4000, "age stream");
+      for (int payload = 0; payload < 6; payload++) begin
+        index = find_dispatch(id, KIND_PAYLOAD, 6 * round + payload);
+        waited = dispatch_log[index].first_valid - accept_cycle[1 + 6 * round + payload] - 1;
+        if (waited > age + 10) fail($sformatf("age: payload waited %0d cycles behind events with THRESH.age %0d", waited, age));
+      end
+      $display("age: THRESH.age %0d, last payload behind the event stream showed dsp_valid after %0d cycles", age, waited);
+    end
+    release_everything(cycle + 2);
+    send_completion(id);
+    check_drained("age");
+  endtask
+
   // Runner
 
   // Each test runs in its own process, started by name
@@ -2276,6 +2313,14 @@ module phs_tb;
     end
   end
 
+  initial begin
+    forever begin
+      wait (test_number != test_done && running == 32);
+      test_age();
+      test_done = test_number;
+    end
+  end
+
   function automatic int known_test(string name);
     case (name)
       "workload": return 1;
@@ -2309,6 +2354,7 @@ module phs_tb;
       "forward_edge_6": return 29;
       "software_waits": return 30;
       "zero_release": return 31;
+      "age": return 32;
       default: return 0;
     endcase
   endfunction
