@@ -228,7 +228,7 @@ Counterexamples and bench cases
 
 Each model has a constant for each rule above that a counterexample depends on (rows 3 and 4
 with ``CLOSING_SLOT`` set). Turned off,
-the model fails within a second (18 s for the liveness failure). Cycle numbers are those of
+the model fails within a second (15 s for the liveness failure). Cycle numbers are those of
 the model, counted from the edge at which the header is accepted. Its engine takes one cycle
 to take a request and two per entry, so the bench cases sweep the late payload over every
 cycle of the release, because the RTL engine may be faster or slower.

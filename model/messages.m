@@ -320,8 +320,8 @@ ruleset s: slot_t do
         assert h.kind = PAYLOAD "completion handler ends before its dispatch";
         progress[h.msg].ended[h.index] := true;
         c.count := c.count - 1;
+        cover "count zeroed with the completion held" c.count = 0 & c.completion_held;
         if ZERO_RELEASE & c.count = 0 & c.completion_held then
-          cover "completion released by a handler-done" true;
           assert c.held_count = 0 & c.request = NO_REQUEST "count zero with payloads held";
           c.request := COMPLETION_RELEASE;
         endif;
