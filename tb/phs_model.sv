@@ -591,7 +591,13 @@ package phs_model_pkg;
         end
         check_pick(0, m.preferred_cluster, core, applied, first_valid, where);
       end
-      dispatched[core]++;
+      // a pick onto a core at 63 saturates; frees seen so far only lower the load, so a
+      // load of 63 here was there at the pick
+      if (load_now(core) >= 63) begin
+        counts[LOAD_ERR]++;
+      end else begin
+        dispatched[core]++;
+      end
     endfunction
 
     // Lowest free way: every lower way was taken and the chosen one was free

@@ -1276,6 +1276,7 @@ module phs_tb;
     longint accepted;
     longint stalled;
     longint start;
+    longint first_fill;
     power_up();
     time_header = 20;
     time_payload = 10;
@@ -1318,6 +1319,32 @@ module phs_tb;
     if (count_dispatches(id, KIND_PAYLOAD) != 1100) fail("pending_full: not every payload was dispatched");
     send_completion(id);
     send_completion(other);
+    wait_idle(40, 4000, "pending_full first fill");
+    // every entry came back: a second fill holds as many
+    id = 24'h530003;
+    hold_header[id] = 1;
+    send_header(id, 3);
+    for (int payload = 0; payload < 1100; payload++) send_payload(id);
+    first_fill = accepted;
+    accepted = transfers_in;
+    stalled = 0;
+    start = cycle;
+    while (stalled < 200) begin
+      @(posedge clk);
+      if (transfers_in != accepted) begin
+        accepted = transfers_in;
+        stalled = 0;
+      end else begin
+        stalled++;
+      end
+      if (cycle - start > 6000) fail("pending_full: the input never stopped on the second fill");
+    end
+    accepted = transfers_in - 1125;
+    if (accepted != first_fill) fail($sformatf("pending_full: the second fill held %0d payloads, the first %0d", accepted, first_fill));
+    void'(release_held(id, KIND_HEADER, -1, 1, cycle + 2));
+    hold_header.delete(id);
+    wait_idle(40, 20000, "pending_full second release");
+    send_completion(id);
     check_drained("pending_full");
   endtask
 
@@ -1857,6 +1884,17 @@ module phs_tb;
     reg_write(THRESH, 32'hffff_0aff, 0, 4'b0010);
     reg_expect(THRESH, 32'h0000_0a3c, "THRESH byte 1");
     reg_write(THRESH, 32'h0000_1008);
+    for (int pattern = 0; pattern < 3; pattern++) begin
+      for (int word = 0; word < 8; word++) begin
+        bit [31:0] data;
+        data = pattern == 0 ? 32'hffff_ffff : (pattern == 1 ? 32'h0 : $urandom());
+        reg_write(HT_DATA + 12'(4 * word), data);
+      end
+      for (int word = 0; word < 8; word++) reg_expect(HT_DATA + 12'(4 * word), ht_data_shadow[word], "HT_DATA read-back");
+    end
+    reg_write(SEED, 32'hffff_ffff);
+    reg_expect(SEED, 32'h0001_ffff, "SEED unnamed bits");
+    reg_write(SEED, 32'h0);
     reg_write(HT_DATA + 12, 32'hdead_beef, 0, 4'b0101);
     reg_expect(HT_DATA + 12, ht_data_shadow[3], "HT_DATA3 strobes");
     reg_write(HT_WRITE, 32'h3f);
@@ -2039,13 +2077,91 @@ module phs_tb;
       for (int payload = 0; payload < 6; payload++) begin
         index = find_dispatch(id, KIND_PAYLOAD, 6 * round + payload);
         waited = dispatch_log[index].first_valid - accept_cycle[1 + 6 * round + payload] - 1;
-        if (waited > age + 10) fail($sformatf("age: payload waited %0d cycles behind events with THRESH.age %0d", waited, age));
+        // accepted at edge k, it loses age slots to the events, enters at k + age + 1 and
+        // shows dsp_valid seven cycles later
+        if (waited != age + 7) fail($sformatf("age: payload showed dsp_valid after %0d cycles behind events with THRESH.age %0d, expected %0d",
+                                              waited, age, age + 7));
       end
       $display("age: THRESH.age %0d, last payload behind the event stream showed dsp_valid after %0d cycles", age, waited);
     end
     release_everything(cycle + 2);
     send_completion(id);
     check_drained("age");
+  endtask
+
+  // A list of three held payloads and a neighbour message in the same set: late payloads of
+  // both arrive at every offset from the header-done, so the end of the list meets appends
+  // and direct dispatches of the other way
+  task automatic test_release_neighbour();
+    bit [23:0] id;
+    bit [23:0] other;
+    longint done_at;
+    power_up();
+    time_header = 20;
+    time_payload = 20;
+    time_completion = 10;
+    enable_block();
+    for (int offset = -1; offset <= 16; offset++) begin
+      id = id_for_set(17'h01c00 + 17'(offset + 1), 7'd51, 17'd0);
+      other = id_for_set(17'h01d00 + 17'(offset + 1), 7'd51, 17'd0);
+      send_header(other, 2);
+      wait_idle(40, 2000, "release_neighbour other");
+      hold_header[id] = 1;
+      hold_payload[id] = 1;
+      send_header(id, 1);
+      for (int payload = 0; payload < 3; payload++) send_payload(id);
+      wait_dispatch(id, KIND_HEADER, 0, 200, "release_neighbour");
+      clk_cycles(6);
+      done_at = cycle + 4;
+      void'(release_held(id, KIND_HEADER, -1, 1, done_at));
+      hold_header.delete(id);
+      send_payload(other, done_at + 1 + offset);
+      send_payload(id, done_at + 1 + offset);
+      send_payload(other, done_at + 2 + offset);
+      send_payload(id, done_at + 3 + offset);
+      wait_idle(40, 2000, "release_neighbour");
+      if (count_dispatches(id, KIND_PAYLOAD) != 5) fail($sformatf("release_neighbour: offset %0d, %0d of 5 payloads dispatched",
+                                                                 offset, count_dispatches(id, KIND_PAYLOAD)));
+      void'(release_held(id, KIND_PAYLOAD, -1, 1, cycle + 2));
+      hold_payload.delete(id);
+      send_completion(id);
+      send_completion(other);
+      wait_idle(40, 2000, "release_neighbour");
+    end
+    check_drained("release_neighbour");
+  endtask
+
+  // Every core climbs to 63 with exact picks; the next pick saturates, and so does the
+  // extra free that follows on the same core
+  task automatic test_load_saturation();
+    bit [23:0] id;
+    int header;
+    power_up();
+    time_payload = 20;
+    time_completion = 10;
+    enable_block();
+    id = 24'he10001;
+    hold_header[id] = 1;
+    hold_payload[id] = 1;
+    send_header(id, 1);
+    wait_idle(40, 2000, "load_saturation header");
+    header = find_dispatch(id, KIND_HEADER);
+    held_events.delete();
+    held_ids.delete();
+    held_kinds.delete();
+    hold_header.delete(id);
+    // the header's unit stays taken until a core-free
+    push_event(event_word(EVENT_HEADER_DONE, dispatch_log[header].core, dispatch_log[header].ctx, id, 1'b1));
+    wait_idle(40, 2000, "load_saturation header-done");
+    for (int payload = 0; payload < 64 * 63; payload++) send_payload(id);
+    wait_idle(40, 20000, "load_saturation fill");
+    void'(release_held(id, KIND_PAYLOAD, -1, 1, cycle + 2));
+    hold_payload.delete(id);
+    push_event(event_word(EVENT_CORE_FREE, dispatch_log[header].core, 9'd0, 24'd0, 1'b0));
+    wait_idle(40, 20000, "load_saturation release");
+    send_completion(id);
+    check_drained("load_saturation");
+    if (model.counts[LOAD_ERR] != 2) fail($sformatf("load_saturation: model expects %0d saturations, the case needs 2", model.counts[LOAD_ERR]));
   endtask
 
   // Runner
@@ -2321,6 +2437,22 @@ module phs_tb;
     end
   end
 
+  initial begin
+    forever begin
+      wait (test_number != test_done && running == 33);
+      test_release_neighbour();
+      test_done = test_number;
+    end
+  end
+
+  initial begin
+    forever begin
+      wait (test_number != test_done && running == 34);
+      test_load_saturation();
+      test_done = test_number;
+    end
+  end
+
   function automatic int known_test(string name);
     case (name)
       "workload": return 1;
@@ -2355,6 +2487,8 @@ module phs_tb;
       "software_waits": return 30;
       "zero_release": return 31;
       "age": return 32;
+      "release_neighbour": return 33;
+      "load_saturation": return 34;
       default: return 0;
     endcase
   endfunction
