@@ -316,7 +316,10 @@ The outstanding count is the number of the message's accepted payloads whose han
 not ended, held ones included. A held payload is released in order once the header is
 done. A held completion is released once the header is done and the count is zero, so the
 completion handler always runs alone and last. The handler-done of the completion handler
-frees the context.
+frees the context. A message ID may be used again only after the done event of the
+earlier message's completion handler has been accepted. A header that still meets the
+earlier context is counted in ``PROTO_ERR``, and the payloads and completion that follow
+it join the earlier message, which the block cannot detect.
 
 .. list-table::
    :header-rows: 1
@@ -489,7 +492,9 @@ Counters are 32 bits wide, wrap, and are cleared only by ``rst_n``. An increment
 in a read one cycle after its event.
 
 While ``CTRL.enable`` is 0, no descriptor is accepted, and completion events are accepted
-and discarded (``EVENT_DROP``) without changing any context or load. Software sets enable
+and discarded (``EVENT_DROP``) without changing any context or load. Enable is sampled
+when an event is accepted, so an event accepted while disabled is discarded even if
+enable rises before it reaches the update stage. Software sets enable
 only after every handler started before the last ``rst_n`` has ended and its events have
 been delivered. Clearing enable stops new descriptors. Work in flight completes.
 
