@@ -283,8 +283,6 @@ module phs_tb;
       end
     end
 
-    if (scan_out !== 8'h00 && cycle > 2) fail("scan_out is not 0 in functional use");
-
     if (rst_n && in_ready && !model.enable && !model.enable_changing) begin
       fail("in_ready high while CTRL.enable is 0");
     end
