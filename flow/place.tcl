@@ -7,8 +7,13 @@ read_sdc sdc/baltoro_phs_func.sdc
 source $kit_dir/setRC.tcl
 set_routing_layers -signal $min_routing_layer-$max_signal_layer -clock $min_routing_layer-$max_signal_layer
 
+# Synthesis leaves one tie cell for each constant, which repair_design does not split
+repair_tie_fanout TIEHIx1_ASAP7_75t_L/H
+repair_tie_fanout TIELOx1_ASAP7_75t_L/L
+estimate_parasitics -placement
+
 buffer_ports -buffer_cell BUFx2_ASAP7_75t_L
-repair_design
+repair_design -slew_margin 10 -cap_margin 10
 global_connect
 
 detailed_placement

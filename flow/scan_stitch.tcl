@@ -47,6 +47,9 @@ dict for {domain insts} $flops {
     }
 }
 
+set test_mode [[$block findBTerm test_mode] getNet]
+set and_master [[ord::get_db] findMaster AND2x2_ASAP7_75t_L]
+
 # Order by a serpentine over rows of flops 10 um tall, then cut into chains of equal length
 set band [expr {10 * [$block getDbUnitsPerMicron]}]
 set chain_file [open build/flow/scan_chains.txt w]
@@ -87,10 +90,19 @@ dict for {domain chains} $clock_chains {
             }
         }
 
-        # The chain's last QN drives scan_out in place of the tie that synthesis left on it
+        # The chain's last QN drives scan_out through an AND with test_mode, in place of the tie that
+        # synthesis left on it, so that scan_out stays 0 in functional use as in the RTL
         set port [$block findBTerm scan_out\[$chain\]]
         set tied [$port getNet]
-        $port connect $previous
+        set gate [odb::dbInst_create $block $and_master scan_out_gate_$chain]
+        [$gate findITerm A] connect $previous
+        [$gate findITerm B] connect $test_mode
+        set gated [odb::dbNet_create $block scan_out_gated_$chain]
+        [$gate findITerm Y] connect $gated
+        set pin_box [[lindex [$port getBPins] 0] getBBox]
+        $gate setLocation [$pin_box xMin] [expr {[$pin_box yMin] - 2000}]
+        $gate setPlacementStatus PLACED
+        $port connect $gated
         foreach iterm [$tied getITerms] {
             set inst [$iterm getInst]
             $iterm disconnect

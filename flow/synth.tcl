@@ -19,7 +19,10 @@ foreach lib [concat $logic_libs [list $seq_lib $gate_lib] $macro_libs] {
 }
 
 # RTL
-set slang_args [list --top baltoro_phs]
+set slang_args [list --top baltoro_phs --threads $threads]
+if {$::env(SYNTH_HIERARCHY)} {
+    lappend slang_args --keep-hierarchy
+}
 if {[info exists ::env(NUM_CORES)] && $::env(NUM_CORES) ne ""} {
     lappend slang_args -G NUM_CORES=$::env(NUM_CORES)
 }

@@ -261,7 +261,8 @@ def sink_of(net, depth=0):
     found = [term.getName() for term in net.getBTerms()]
     for iterm in net.getITerms():
         inst = iterm.getInst()
-        if iterm.isInputSignal() and inst.getMaster().getName().startswith(("BUF", "HB")) and depth < 64:
+        gate = inst.getName().startswith("scan_out_gate_") and iterm.getMTerm().getName() == "A"
+        if iterm.isInputSignal() and (gate or inst.getMaster().getName().startswith(("BUF", "HB"))) and depth < 64:
             output = inst.findITerm("Y")
             if output and output.getNet():
                 found += sink_of(output.getNet(), depth + 1)

@@ -10,11 +10,15 @@ if {[info exists ::clock_tree_built] && $::clock_tree_built} {
     set_propagated_clock [all_clocks]
 }
 
-# Test pins held in functional use; the flow leaves the enable free so that shift paths get hold repair
+# Test pins
+# Held at 0 in functional use
+set_case_analysis 0 [get_ports test_mode]
 if {![info exists ::flow_scan_free]} {
-    set_case_analysis 0 [get_ports test_mode]
+    # Held at 0 in functional use; the flow leaves it free so that shift paths get hold repair
     set_case_analysis 0 [get_ports scan_en]
 }
+# scan_in is ignored in functional use and reaches only scan inputs; scan_out is held at 0 there by test_mode
+set_case_analysis 0 [get_ports scan_in*]
 
 # On-chip variation
 set_timing_derate -early 0.95 -cell_delay
@@ -56,27 +60,20 @@ set_input_delay {*}$outside_apb -min 0 [get_ports {apb_p*} -filter "direction ==
 set_output_delay {*}$outside_apb -max 4000 [get_ports {apb_p*} -filter "direction == output"]
 set_output_delay {*}$outside_apb -min 0 [get_ports {apb_p*} -filter "direction == output"]
 
-# Scan chain ends are idle in functional use. The chains 0 to 6 shift on clk and chain 7 on apb_clk,
-# so each end is timed against its own clock with no outside budget.
-set_input_delay {*}$outside -max 0 [get_ports {scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6]}]
-set_input_delay {*}$outside -min 0 [get_ports {scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6]}]
-set_output_delay {*}$outside -max 0 [get_ports {scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5] scan_out[6]}]
-set_output_delay {*}$outside -min 0 [get_ports {scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5] scan_out[6]}]
-set_input_delay {*}$outside_apb -max 0 [get_ports scan_in[7]]
-set_input_delay {*}$outside_apb -min 0 [get_ports scan_in[7]]
-set_output_delay {*}$outside_apb -max 0 [get_ports scan_out[7]]
-set_output_delay {*}$outside_apb -min 0 [get_ports scan_out[7]]
-
 # Resets
 # Both resets are asynchronous pins. They clear the reset synchronizers and gate the ready and valid
-# outputs at once, so their paths are bounded by one clk period and have no hold check.
+# outputs at once, so their paths are bounded by one clk period.
 set_max_delay 1200 -ignore_clock_latency -from [get_ports {rst_n apb_rst_n}]
+# An asynchronous reset pin has no hold relation to either clock
 set_false_path -hold -from [get_ports {rst_n apb_rst_n}]
 
 # Configuration crossing
-# Every path between clk and apb_clk is a synchronizer input, a synchronized reset or APB payload held
-# stable under the four-phase handshake. Each is bounded by one clk period, and has no hold check.
+# Every register path from clk to apb_clk is a synchronizer input, a synchronized reset or read data
+# held stable under the four-phase handshake, so it is bounded by one clk period.
 set_max_delay 1200 -ignore_clock_latency -from [all_registers -clock clk] -to [all_registers -clock apb_clk]
+# Likewise from apb_clk to clk: the request, the APB reset and the held request payload
 set_max_delay 1200 -ignore_clock_latency -from [all_registers -clock apb_clk] -to [all_registers -clock clk]
+# The crossing from clk to apb_clk has no hold relation, the clocks being asynchronous
 set_false_path -hold -from [all_registers -clock clk] -to [all_registers -clock apb_clk]
+# Likewise from apb_clk to clk
 set_false_path -hold -from [all_registers -clock apb_clk] -to [all_registers -clock clk]

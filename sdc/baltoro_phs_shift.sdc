@@ -11,9 +11,11 @@ if {[info exists ::clock_tree_built] && $::clock_tree_built} {
 }
 
 # Shift
-# OpenSTA passes no clock edge through a clock gate whose SE is held at 1, so the flow leaves scan_en free
+# test_mode bypasses the reset synchronizers and holds the clock gates open to scan_en
 set_case_analysis 1 [get_ports test_mode]
 if {![info exists ::flow_scan_free]} {
+    # Shift enable. OpenSTA passes no clock edge through a clock gate whose SE is held at 1,
+    # so the flow leaves scan_en free.
     set_case_analysis 1 [get_ports scan_en]
 }
 
@@ -56,9 +58,12 @@ set_input_delay {*}$outside_apb -min 0 -add_delay [get_ports scan_en]
 
 # Configuration crossing
 # The synchronizers, synchronized resets and held APB payload cross between the two shift clock
-# trees, which are not balanced against each other. Each path keeps the functional bound of one clk
-# period and has no hold check.
+# trees, which are not balanced against each other. Each path from clk to apb_clk keeps the
+# functional bound of one clk period.
 set_max_delay 1200 -ignore_clock_latency -from [all_registers -clock clk] -to [all_registers -clock apb_clk]
+# Likewise from apb_clk to clk
 set_max_delay 1200 -ignore_clock_latency -from [all_registers -clock apb_clk] -to [all_registers -clock clk]
+# The crossing from clk to apb_clk has no hold relation between the two trees
 set_false_path -hold -from [all_registers -clock clk] -to [all_registers -clock apb_clk]
+# Likewise from apb_clk to clk
 set_false_path -hold -from [all_registers -clock apb_clk] -to [all_registers -clock clk]

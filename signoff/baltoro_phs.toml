@@ -26,9 +26,9 @@ model = ["models/fakeram7_64x256.v"]
 # Crossings between clk and apb_clk
 [[crossing]]
 scheme = "synchroniser"
-from = ["apb_req$*", "acc_done$*", "u_apb_cdc.ready_flag$*", "u_apb_reset.retime_second$*", "u_clk_reset.retime_second$*"]
-gated_by = ["u_apb_cdc.apb_in_reset_clk$*", "u_apb_cdc.clk_in_reset_apb$*"]
-reason = "APB request and acknowledge, the clk domain's readiness, and each domain's reset into the other, each on a two-flop synchronizer; the handshake synchronizers are cleared while the other domain is in reset"
+from = ["apb_req$*", "u_apb_cdc.acknowledge$*", "u_apb_cdc.ready_flag$*", "u_apb_reset.retime_second$*"]
+gated_by = ["u_apb_cdc.apb_in_reset$*", "clk_ready$*"]
+reason = "APB request and acknowledge, the clk domain's readiness and the APB domain's reset, each on a two-flop synchronizer; the handshake synchronizers are cleared while the other side is in reset or not ready"
 
 [[crossing]]
 scheme = "qualified"
