@@ -1240,7 +1240,9 @@ module phs_tb;
     check_drained("r4_deep_count");
   endtask
 
-  // S4: more release requests at once than the request FIFO holds
+  // S4: more release requests at once than the request FIFO holds. A third payload of each
+  // message arrives while its request still waits, and a short THRESH.age lets those
+  // payloads in between the header-dones.
   task automatic test_s4_overflow();
     bit [23:0] id;
     power_up();
@@ -1248,6 +1250,7 @@ module phs_tb;
     time_payload = 20;
     time_completion = 10;
     enable_block();
+    reg_write(THRESH, 32'h0000_0108);
     for (int message = 0; message < 40; message++) begin
       id = 24'h520000 + message * 3;
       hold_header[id] = 1;
@@ -1256,14 +1259,16 @@ module phs_tb;
     for (int round = 0; round < 2; round++) begin
       for (int message = 0; message < 40; message++) send_payload(24'h520000 + message * 3);
     end
-    for (int message = 0; message < 40; message++) send_completion(24'h520000 + message * 3);
-    wait_accepted(160, 2000, "s4_overflow");
+    wait_accepted(120, 2000, "s4_overflow");
     clk_cycles(20);
     for (int message = 0; message < 40; message++) begin
       id = 24'h520000 + message * 3;
       void'(release_held(id, KIND_HEADER, -1, 1, cycle + 2 + message));
       hold_header.delete(id);
     end
+    for (int message = 0; message < 40; message++) send_payload(24'h520000 + message * 3, cycle + 3);
+    wait_idle(40, 4000, "s4_overflow release");
+    for (int message = 0; message < 40; message++) send_completion(24'h520000 + message * 3);
     check_drained("s4_overflow");
   endtask
 
@@ -1829,6 +1834,10 @@ module phs_tb;
       send_completion(id);
     end
     check_drained("r6_apb_reset");
+    for (int entry = 1; entry < 4; entry++) begin
+      if (model.table_new[entry] == entry_value[entry]) $display("r6_apb_reset: entry %0d took the write cut off by the reset", entry);
+      else $display("r6_apb_reset: entry %0d kept its value, the write cut off by the reset was never applied", entry);
+    end
   endtask
 
   // R7: the seed is refused while enabled or with contexts valid, accepted after draining
