@@ -852,7 +852,7 @@ module phs_tb;
              model.exact_picks, model.bounded_picks);
   endtask
 
-  // Shared steps run in one service process, and the tests only post requests to it. This
+  // Common steps run in one service process, and the tests only post requests to it. This
   // keeps each step's code in one place in the generated model instead of at every call.
   int service_command;
   int service_number;
