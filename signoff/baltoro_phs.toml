@@ -56,5 +56,5 @@ reason = "scan flops are swapped in after the floorplan and the eight chains are
 
 [[allow]]
 what = "unread_input"
-names = ["apb_pprot"]
-reason = "the APB4 protection bits are ignored by the specification"
+names = ["apb_pprot", "apb_paddr[0]", "apb_paddr[1]"]
+reason = "the APB4 protection bits and the byte-address bits [1:0] are ignored by the specification"
