@@ -73,7 +73,7 @@ place-report: $(FLOW)/3_3_place.odb flow/place_report.tcl sdc/baltoro_phs_func.s
 
 # Own checks on what the flow produced
 checks: $(FLOW)/3_3_place.odb
-	python3 scripts/cell_audit.py $(FLOW)/1_synth.v $(FLOW)/3_3_place.v
+	python3 scripts/cell_audit.py $(FLOW)/1_synth.v $(FLOW)/2_1_floorplan.v $(FLOW)/3_3_place.v
 	python3 scripts/slvt_share.py $(FLOW)/3_3_place.v
 	$(OPENROAD_RUN) -python scripts/floorplan_check.py $(FLOW)/3_3_place.odb $(FLOW)/scan_chains.txt
 
