@@ -1269,6 +1269,24 @@ module phs_tb;
     for (int message = 0; message < 40; message++) send_payload(24'h520000 + message * 3, cycle + 3);
     wait_idle(40, 4000, "s4_overflow release");
     for (int message = 0; message < 40; message++) send_completion(24'h520000 + message * 3);
+    wait_idle(40, 4000, "s4_overflow completions");
+    // every one of the 512 handles asks for a completion release at once
+    for (int way = 0; way < 4; way++) begin
+      for (int set = 0; set < 128; set++) begin
+        id = id_for_set(17'h03000 + 17'(way * 1111), 7'(set), 17'd0);
+        hold_header[id] = 1;
+        send_header(id, set % 4);
+        send_completion(id);
+      end
+    end
+    wait_idle(40, 8000, "s4_overflow every handle");
+    for (int way = 0; way < 4; way++) begin
+      for (int set = 0; set < 128; set++) begin
+        id = id_for_set(17'h03000 + 17'(way * 1111), 7'(set), 17'd0);
+        void'(release_held(id, KIND_HEADER, -1, 1, cycle + 2 + 128 * way + set));
+        hold_header.delete(id);
+      end
+    end
     check_drained("s4_overflow");
   endtask
 
