@@ -390,8 +390,11 @@ after the edge at which it was accepted.
 
 A descriptor is accepted only while a dispatch-queue credit and two pending-store entries
 can be reserved for it, so ``in_ready`` falls when the fabric stops taking dispatches or
-the pending store is full. ``cmp_ready`` never depends on the dispatch side or on the
-pending store.
+the pending store is full. After ``dsp_ready`` falls, at most ten more descriptors are
+accepted: eight for the dispatch credits and two in the input register. The pending
+store holds 1,023 entries (entry 0 is never used), and a message with held payloads uses
+one of them as its list's tail, so the block holds at most 1,022 payloads at a time.
+``cmp_ready`` never depends on the dispatch side or on the pending store.
 
 Registers
 ---------
@@ -496,7 +499,10 @@ and discarded (``EVENT_DROP``) without changing any context or load. Enable is s
 when an event is accepted, so an event accepted while disabled is discarded even if
 enable rises before it reaches the update stage. Software sets enable
 only after every handler started before the last ``rst_n`` has ended and its events have
-been delivered. Clearing enable stops new descriptors. Work in flight completes.
+been delivered. Clearing enable stops new descriptors at once, and the completion events
+accepted after that are discarded like any other event while disabled, so software
+clears enable only when no handler runs and ``STATUS.idle`` is 1, for example before a
+seed change.
 
 Hash seed
 ~~~~~~~~~
@@ -568,8 +574,10 @@ The ``clk`` domain keeps its registers and keeps running. An access in flight wh
 ``apb_rst_n`` falls is not completed on the bus. A write that the ``clk`` domain had
 already applied keeps its effect, and one that it had not reached is never applied.
 
-After either reset ends, an access in the first ``apb_clk`` cycle is served normally.
-No port accepts a transfer while the logic behind it is in reset.
+After either reset ends, an access in the first ``apb_clk`` cycle is served normally. After
+``rst_n`` that first access still falls in the 128-cycle sweep, so it ends with
+``apb_pslverr`` (a ``STATUS`` read returns 0 without error). No port accepts a transfer
+while the logic behind it is in reset.
 
 Scan
 ----
