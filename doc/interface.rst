@@ -392,8 +392,8 @@ A descriptor is accepted only while a dispatch-queue credit and two pending-stor
 can be reserved for it, so ``in_ready`` falls when the fabric stops taking dispatches or
 the pending store is full. After ``dsp_ready`` falls, at most ten more descriptors are
 accepted: eight for the dispatch credits and two in the input register. The pending
-store holds 1,023 entries (entry 0 is never used), and a message with held payloads uses
-one of them as its list's tail, so the block holds at most 1,022 payloads at a time.
+store has 1,023 entries (entry 0 is never used). A message with held payloads also keeps
+one entry as the tail of its list until its completion is written into it.
 ``cmp_ready`` never depends on the dispatch side or on the pending store.
 
 Registers
