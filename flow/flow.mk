@@ -9,6 +9,7 @@ export FLOW_HOME
 
 # Each stage logs to $(FLOW_LOG) and adds its run time to $(FLOW)/stage_times.txt
 define stage
+	@test -d build || mkdir -p "$$(readlink build)"
 	@mkdir -p $(FLOW_LOG)
 	@start=$$(date +%s); \
 	if ! $(2) > $(FLOW_LOG)/$(1).log 2>&1; then tail -20 $(FLOW_LOG)/$(1).log; echo "stage $(1) failed, see $(FLOW_LOG)/$(1).log"; exit 1; fi; \

@@ -53,7 +53,8 @@ set and_master [[ord::get_db] findMaster AND2x2_ASAP7_75t_L]
 # Order by a serpentine over rows of flops 10 um tall, then cut into chains of equal length
 set band [expr {10 * [$block getDbUnitsPerMicron]}]
 set chain_file [open build/flow/scan_chains.txt w]
-puts $chain_file "# chain domain scan_in scan_out length, then one flop a line from scan_in to scan_out; each SI takes the previous QN"
+puts $chain_file "# chain domain scan_in scan_out length, then one flop a line from scan_in to scan_out."
+puts $chain_file "# Each SI takes the previous flop's QN, so values invert at every stage; scan_out is the last QN AND test_mode."
 dict for {domain chains} $clock_chains {
     if {![dict exists $flops $domain]} {
         error "scan: no scan flop in domain $domain"
