@@ -1,4 +1,4 @@
-# Port buffers, electrical repair and detailed placement
+# Port buffers, electrical and setup repair, detailed placement
 source flow/libs.tcl
 read_db build/flow/3_2_scan_stitch.odb
 dont_use_cells
@@ -14,6 +14,10 @@ estimate_parasitics -placement
 
 buffer_ports -buffer_cell BUFx2_ASAP7_75t_L
 repair_design -slew_margin 10 -cap_margin 10
+
+# Setup repair by sizing and Vt swap with ideal clocks, 10 ps kept for the clock tree
+estimate_parasitics -placement
+repair_timing -setup -setup_margin 10
 global_connect
 
 detailed_placement
