@@ -27,7 +27,7 @@ set report build/flow/reports/place_timing_$mode.txt
 file mkdir [file dirname $report]
 report_checks -path_delay max -group_path_count 10 -sort_by_slack -fields {slew cap fanout} -digits 1 > $report
 report_checks -path_delay min -group_path_count 3 -digits 1 >> $report
-report_checks -path_delay max -format end -group_path_count 50 -digits 1 >> $report
+report_checks -path_delay max -format end -group_path_count 50 -sort_by_slack -digits 1 >> $report
 report_wns -digits 1
 report_tns -digits 1
 report_worst_slack -max -digits 1
