@@ -58,3 +58,8 @@ reason = "scan flops are swapped in after the floorplan and the eight chains are
 what = "unread_input"
 names = ["apb_pprot", "apb_paddr[0]", "apb_paddr[1]"]
 reason = "the APB4 protection bits and the byte-address bits [1:0] are ignored by the specification"
+
+[[allow]]
+what = "unread_input"
+names = ["apb_penable"]
+reason = "the target starts every access on psel and raises pready at the earliest one cycle later, which is always in the access phase, so penable carries nothing it needs"

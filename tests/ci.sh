@@ -27,10 +27,8 @@ step() {
 # Sign-off of the sources: lock, design.json, every bench run, mutants
 step function signoff run signoff/baltoro_phs.toml --only lock,design,bench,mutants --out build/ci/function
 
-# Flow through global placement, then the early sign-off and the own checks on it
-step flow make ci-flow THREADS="${THREADS:-4}"
-step early make ci-early
-step checks make checks
+# Flow through placement, the early sign-off on the placed database, and the own checks
+step flow make ci-flow
 
 echo "${failures[*]:-}" >build/ci/failures.txt
 echo "ci: $passed passed, $failed failed"
