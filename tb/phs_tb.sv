@@ -2189,6 +2189,204 @@ module phs_tb;
     if (model.counts[LOAD_ERR] != 2) fail($sformatf("load_saturation: model expects %0d saturations, the case needs 2", model.counts[LOAD_ERR]));
   endtask
 
+  // Two payloads on consecutive cycles into cluster 5 while its least-loaded core sits
+  // between a busier core and an idle one: the second pick must see the first and take
+  // the idle core
+  task automatic test_pick_backup();
+    bit [23:0] ids[6];
+    bit [23:0] id;
+    int header;
+    int first;
+    int index;
+    int released;
+    power_up();
+    time_payload = 20;
+    time_completion = 10;
+    enable_block();
+    for (int message = 0; message < 6; message++) begin
+      ids[message] = 24'h640000 + 13 * message;
+      hold_header[ids[message]] = 1;
+      send_header(ids[message], message % 4);
+    end
+    wait_idle(40, 2000, "pick_backup headers");
+    id = ids[5];
+    header = find_dispatch(id, KIND_HEADER);
+    if (dispatch_log[header].core != 40) fail($sformatf("pick_backup: sixth header went to core %0d, expected 40", dispatch_log[header].core));
+    void'(release_held(id, KIND_HEADER, -1, 1, cycle + 2));
+    hold_header.delete(id);
+    wait_idle(40, 2000, "pick_backup header-done");
+
+    // nine payloads take cores 40 to 47 and then 40 again
+    hold_payload[id] = 1;
+    for (int payload = 0; payload < 9; payload++) send_payload(id);
+    wait_idle(40, 2000, "pick_backup fill");
+
+    // cores 41 to 47 end their handlers, core 40 keeps two
+    released = 0;
+    index = 0;
+    while (index < held_events.size()) begin
+      if (held_ids[index] == id && held_events[index][7:2] != 6'd40) begin
+        schedule_event(held_events[index], cycle + 2 + released);
+        held_events.delete(index);
+        held_ids.delete(index);
+        held_kinds.delete(index);
+        released++;
+      end else begin
+        index++;
+      end
+    end
+    if (released != 7) fail($sformatf("pick_backup: %0d payload handlers outside core 40, expected 7", released));
+    wait_idle(40, 2000, "pick_backup partial release");
+
+    send_payload(id);
+    send_payload(id);
+    wait_idle(40, 2000, "pick_backup pair");
+    first = find_dispatch(id, KIND_PAYLOAD, 9);
+    $display("pick_backup: back-to-back payloads with cluster 5 loaded 2 0 0 0 0 0 0 0 went to cores %0d and %0d",
+             dispatch_log[first].core, dispatch_log[first + 1].core);
+    if (dispatch_log[first].core != 41 || dispatch_log[first + 1].core != 42) begin
+      fail($sformatf("pick_backup: payloads went to cores %0d and %0d, expected 41 and 42",
+                     dispatch_log[first].core, dispatch_log[first + 1].core));
+    end
+    release_everything(cycle + 2);
+    hold_header.delete();
+    hold_payload.delete();
+    wait_idle(40, 2000, "pick_backup drain");
+    for (int message = 0; message < 6; message++) send_completion(ids[message]);
+    check_drained("pick_backup");
+  endtask
+
+  // Release requests that find the request FIFO full wait in the overflow vector, 32 handles
+  // to a group ({way, set[6:5]}), and each fetch takes the lowest request of the lowest
+  // group. With the dispatch stopped, the releases of 32 messages in group 0 fill the engine
+  // and the FIFO, and then one message in each of groups 1 to 15 asks for its release, so
+  // each of those groups holds a single request. Two rounds put that request at bits 0 to
+  // 29, and group 0 ends at bit 31 and then 30.
+  task automatic test_overflow_bits();
+    bit [23:0] id;
+    bit [23:0] fillers[$];
+    bit [23:0] scratch[$];
+    bit [23:0] tests[$];
+    int message;
+    int set;
+    int way;
+    int index;
+    power_up();
+    time_header = 20;
+    time_payload = 10;
+    time_completion = 10;
+    enable_block();
+    for (int round = 0; round < 2; round++) begin
+      fillers.delete();
+      scratch.delete();
+      tests.delete();
+      for (set = 0; set < 32 - round; set++) begin
+        id = id_for_set(17'h04000 + 17'(64 * round + set), 7'(set), 17'd0);
+        hold_header[id] = 1;
+        send_header(id, 1);
+        for (int payload = 0; payload < 3; payload++) send_payload(id);
+        scratch.push_back(id);
+      end
+      // contexts of the same set fill the ways below; way 0 of sets 0 to 31 is group 0's
+      for (int group = 1; group < 16; group++) begin
+        way = group / 4;
+        set = 32 * (group % 4) + 15 * round + group - 1;
+        for (int filler = (group % 4 == 0); filler < way; filler++) begin
+          id = id_for_set(17'h04800 + 17'(64 * round + 4 * group + filler), 7'(set), 17'd0);
+          send_header(id, 2);
+          fillers.push_back(id);
+        end
+        id = id_for_set(17'h05000 + 17'(64 * round + group), 7'(set), 17'd0);
+        hold_header[id] = 1;
+        send_header(id, 3);
+        send_completion(id);
+        tests.push_back(id);
+      end
+      wait_idle(40, 4000, "overflow_bits held");
+      foreach (tests[group]) begin
+        index = find_dispatch(tests[group], KIND_HEADER);
+        if (dispatch_log[index].ctx[8:5] != 4'(group + 1)) begin
+          fail($sformatf("overflow_bits: message for handle group %0d got handle %h", group + 1, dispatch_log[index].ctx));
+        end
+      end
+
+      // header-dones on consecutive cycles while the dispatch is stopped
+      ready_mode = 2;
+      message = 0;
+      foreach (scratch[index]) begin
+        void'(release_held(scratch[index], KIND_HEADER, -1, 1, cycle + 2 + message));
+        message++;
+      end
+      foreach (tests[index]) begin
+        void'(release_held(tests[index], KIND_HEADER, -1, 1, cycle + 2 + message));
+        message++;
+      end
+      hold_header.delete();
+      clk_cycles(message + 100);
+      ready_mode = 0;
+      wait_idle(40, 8000, "overflow_bits release");
+      foreach (scratch[index]) begin
+        if (count_dispatches(scratch[index], KIND_PAYLOAD) != 3) fail($sformatf("overflow_bits: message %h released %0d of 3 payloads",
+                                                                    scratch[index], count_dispatches(scratch[index], KIND_PAYLOAD)));
+        send_completion(scratch[index]);
+      end
+      foreach (tests[index]) begin
+        if (count_dispatches(tests[index], KIND_COMPLETION) != 1) fail($sformatf("overflow_bits: completion of group %0d never released", index + 1));
+      end
+      foreach (fillers[index]) send_completion(fillers[index]);
+      wait_idle(40, 4000, "overflow_bits round");
+    end
+    check_drained("overflow_bits");
+  endtask
+
+  // A late payload two slots behind the header-done of a message with three payloads held,
+  // in each way of the set, with an idle slot or an unrelated event between them. The
+  // payload reaches the compare stage while the release request is on its way to the
+  // engine, and must still be held behind the list.
+  task automatic test_release_gap();
+    bit [23:0] id;
+    bit [23:0] fillers[3];
+    longint done_at;
+    int index;
+    power_up();
+    time_header = 20;
+    time_payload = 20;
+    time_completion = 10;
+    enable_block();
+    for (int way = 0; way < 4; way++) begin
+      for (int filler = 0; filler < way; filler++) begin
+        fillers[filler] = id_for_set(17'h05100 + 17'(4 * way + filler), 7'd77, 17'd0);
+        send_header(fillers[filler], 0);
+      end
+      wait_idle(40, 2000, "release_gap fillers");
+      for (int between = 0; between < 2; between++) begin
+        for (int offset = -1; offset <= 4; offset++) begin
+          id = id_for_set(17'h05000 + 17'(64 * way + 16 * between + offset + 1), 7'd77, 17'd0);
+          hold_header[id] = 1;
+          send_header(id, 1);
+          for (int payload = 0; payload < 3; payload++) send_payload(id);
+          wait_idle(40, 2000, "release_gap held");
+          index = find_dispatch(id, KIND_HEADER);
+          if (dispatch_log[index].ctx[8:7] != way) fail($sformatf("release_gap: message took way %0d, expected %0d",
+                                                                  dispatch_log[index].ctx[8:7], way));
+          done_at = cycle + 4;
+          void'(release_held(id, KIND_HEADER, -1, 1, done_at));
+          hold_header.delete(id);
+          if (between) schedule_event(event_word(3, 0, 9'd0, 24'd0, 1'b0), done_at + 1);
+          send_payload(id, done_at + 1 + offset);
+          wait_idle(40, 2000, "release_gap");
+          if (count_dispatches(id, KIND_PAYLOAD) != 4) fail($sformatf("release_gap: way %0d offset %0d, %0d of 4 payloads dispatched",
+                                                                      way, offset, count_dispatches(id, KIND_PAYLOAD)));
+          send_completion(id);
+          wait_idle(40, 2000, "release_gap completion");
+        end
+      end
+      for (int filler = 0; filler < way; filler++) send_completion(fillers[filler]);
+      wait_idle(40, 2000, "release_gap fillers done");
+    end
+    check_drained("release_gap");
+  endtask
+
   // Runner
 
   // Each test runs in its own process, started by name
@@ -2478,6 +2676,30 @@ module phs_tb;
     end
   end
 
+  initial begin
+    forever begin
+      wait (test_number != test_done && running == 35);
+      test_pick_backup();
+      test_done = test_number;
+    end
+  end
+
+  initial begin
+    forever begin
+      wait (test_number != test_done && running == 36);
+      test_overflow_bits();
+      test_done = test_number;
+    end
+  end
+
+  initial begin
+    forever begin
+      wait (test_number != test_done && running == 37);
+      test_release_gap();
+      test_done = test_number;
+    end
+  end
+
   function automatic int known_test(string name);
     case (name)
       "workload": return 1;
@@ -2514,6 +2736,9 @@ module phs_tb;
       "age": return 32;
       "release_neighbour": return 33;
       "load_saturation": return 34;
+      "pick_backup": return 35;
+      "overflow_bits": return 36;
+      "release_gap": return 37;
       default: return 0;
     endcase
   endfunction
