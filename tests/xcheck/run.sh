@@ -1,0 +1,101 @@
+#!/usr/bin/env bash
+# Four-state reset check in Icarus: xcheck_tb on the synthesized netlist, or with 'bad' on
+# the bad case in tests/cases, which must fail
+#
+# The RTL itself is not simulated, because Icarus 13 cannot elaborate it. It aborts on a
+# member select of an element of an unpacked array of packed structs inside a generate
+# loop (rtl/phs_lookup.sv line 294, source[index].way, and rtl/phs_release.sv line 241,
+# queue[(index + 1) % DEPTH].handle), and it refuses a loop-variable bit select of a packed
+# struct member or of a two-dimensional packed array in always_comb (rtl/phs_ctx_update.sv
+# line 165, writeback.way[index], and rtl/phs_bit_map.sv line 43, set_group[port][group]).
+# The synthesized netlist is the same design in four-state cells, so it is simulated instead.
+set -uo pipefail
+cd "$(dirname "$0")/../.."
+
+mode=${1:-netlist}
+out=build/xcheck
+cells=${FLOW_HOME:-}/platforms/asap7/verilog/stdcell
+netlist=${XCHECK_NETLIST:-build/flow/1_synth.v}
+passed=0
+failed=0
+
+finish() {
+    echo "xcheck: $passed passed, $failed failed"
+    if [ "$failed" -eq 0 ] && [ "$passed" -gt 0 ]; then
+        exit 0
+    fi
+    exit 1
+}
+
+missing() {
+    echo "xcheck: missing $1"
+    failed=$((failed + 1))
+    finish
+}
+
+command -v iverilog >/dev/null || missing "iverilog"
+command -v vvp >/dev/null || missing "vvp"
+[ -n "${FLOW_HOME:-}" ] || missing "FLOW_HOME"
+for file in "$cells"/asap7sc7p5t_{AO,OA,INVBUF,SIMPLE}_RVT_TT_201020.v "$cells"/asap7sc7p5t_SEQ_RVT_TT_220101.v \
+            models/fakeregfile_128x64.v models/fakeram7_64x256.v tests/xcheck/xcheck_tb.sv; do
+    [ -f "$file" ] || missing "$file"
+done
+mkdir -p "$out"
+
+# One simulation; it passes when it prints XCHECK PASS and no XCHECK FAIL
+simulate() {
+    local name=$1
+    shift
+    local log=$out/$name.log
+    if vvp -n "$@" >"$log" 2>&1 && grep -q "^XCHECK PASS$" "$log" && ! grep -q "XCHECK FAIL" "$log"; then
+        echo "pass  $name: $(grep '^xcheck:' "$log" | tail -n 1)"
+        return 0
+    fi
+    echo "FAIL  $name: $(grep -m 1 'XCHECK FAIL' "$log" || tail -n 1 "$log")"
+    return 1
+}
+
+if [ "$mode" = "bad" ]; then
+    bad=tests/cases/xcheck_unreset_ready.v
+    [ -f "$bad" ] || missing "$bad"
+    if ! iverilog -g2012 -o "$out/bad.vvp" -s xcheck_tb tests/xcheck/xcheck_tb.sv "$bad" >"$out/bad_compile.log" 2>&1; then
+        echo "FAIL  bad case does not compile, see $out/bad_compile.log"
+        failed=$((failed + 1))
+        finish
+    fi
+    # the bad case must be caught
+    if simulate bad "$out/bad.vvp"; then
+        echo "FAIL  the bad case passed the check"
+        failed=$((failed + 1))
+    else
+        echo "pass  the bad case was caught"
+        passed=$((passed + 1))
+    fi
+    finish
+fi
+
+[ -f "$netlist" ] || missing "$netlist"
+
+# The netlist uses the LVT cells and the kit's Verilog has the RVT views only. Their
+# function is the same, so a run-time copy of the netlist is renamed to RVT.
+sed -E 's/(_ASAP7_75t_)(L|SL)\b/\1R/g' "$netlist" >"$out/1_synth_rvt.v"
+
+if ! iverilog -g2012 -o "$out/netlist.vvp" -s xcheck_tb tests/xcheck/xcheck_tb.sv \
+        models/fakeregfile_128x64.v models/fakeram7_64x256.v \
+        "$cells"/asap7sc7p5t_{AO,OA,INVBUF,SIMPLE}_RVT_TT_201020.v "$cells"/asap7sc7p5t_SEQ_RVT_TT_220101.v \
+        "$out/1_synth_rvt.v" >"$out/netlist_compile.log" 2>&1; then
+    echo "FAIL  netlist does not compile, see $out/netlist_compile.log"
+    failed=$((failed + 1))
+    finish
+fi
+
+for order in together apart; do
+    plusargs=()
+    [ "$order" = "apart" ] && plusargs=(+apart)
+    if simulate "netlist_$order" "$out/netlist.vvp" "${plusargs[@]}"; then
+        passed=$((passed + 1))
+    else
+        failed=$((failed + 1))
+    fi
+done
+finish
