@@ -1,4 +1,4 @@
-# Physical flow of baltoro_phs through placement; included by the top Makefile, run from the project root
+# Physical flow of baltoro_phs; included by the top Makefile, run from the project root
 FLOW := build/flow
 FLOW_LOG := $(FLOW)/log
 FLOW_THREADS := 4
@@ -17,15 +17,43 @@ define stage
 	echo "stage $(1) done in $$(( $$(date +%s) - start )) s"
 endef
 
-.PHONY: lib synth synth-units floorplan pdn taps scan-swap global-place scan-stitch place place-report ci-flow flow-clean checks check-fails
+# Stages depend on content stamps, one per input file, each holding the file's hash and rewritten
+# only when the hash changes. A stage therefore reruns when what it reads has changed, and not when
+# a file was only touched or checked out again; a stage whose output comes out the same stops the rerun there.
+STAMP := $(FLOW)/stamp
+inputs = $(addprefix $(STAMP)/,$(addsuffix .sha256,$(1)))
+
+# A stage that fails leaves no output behind, so that it runs again
+.DELETE_ON_ERROR:
+
+.PHONY: FORCE
+.PRECIOUS: $(STAMP)/%.sha256
+$(STAMP)/%.sha256: % FORCE
+	@test -d build || mkdir -p "$$(readlink build)"
+	@mkdir -p $(@D)
+	@sha256sum $< > $@.new; if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+
+# Synthesis parameters from the make command line, as a stamp of their own
+$(STAMP)/synth_parameters.txt: FORCE
+	@test -d build || mkdir -p "$$(readlink build)"
+	@mkdir -p $(@D)
+	@echo "NUM_CORES=$(NUM_CORES)" > $@.new; if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+
+.PHONY: lib synth synth-units floorplan pdn taps scan-swap global-place scan-stitch place place-report \
+	cts global-route detail-route eco fill final gds flow-all ci-flow flow-clean checks checks-final check-fails flow-signoff
+
+# Every OpenROAD stage reads the settings and the libraries
+OPENROAD_COMMON := flow/libs.tcl flow/settings.tcl
+ROUTED_COMMON := $(OPENROAD_COMMON) flow/corners.tcl sdc/baltoro_phs_func.sdc
 
 lib: $(FLOW)/lib/removed.txt
-$(FLOW)/lib/removed.txt: flow/cell_list.py
+$(FLOW)/lib/removed.txt: $(call inputs,flow/cell_list.py)
 	$(call stage,0_lib,python3 flow/cell_list.py --kit $(FLOW_HOME)/platforms/asap7 --out $(FLOW)/lib)
 	@grep -c . $(FLOW)/lib/removed.txt | sed 's/^/cells removed: /'
 
 synth: $(FLOW)/1_synth.v
-$(FLOW)/1_synth.v: $(FLOW)/lib/removed.txt flow/synth.tcl flow/settings.tcl $(RTL_FILES) design.json
+$(FLOW)/1_synth.v: $(call inputs,$(FLOW)/lib/removed.txt flow/synth.tcl flow/settings.tcl $(RTL_FILES) design.json) \
+		$(STAMP)/synth_parameters.txt
 	@test -n "$(RTL_FILES)" || { echo "synth: design.json lists no RTL files"; exit 1; }
 	$(call stage,1_synth,RTL_FILES="$(RTL_FILES)" NUM_CORES="$(NUM_CORES)" SYNTH_HIERARCHY=0 yosys -c flow/synth.tcl)
 	@grep -E "^ +[0-9]+ .*cells$$" $(FLOW)/synth_stat.txt | head -1
@@ -37,46 +65,95 @@ synth-units: $(FLOW)/lib/removed.txt
 	@awk '/^=== /{unit=$$2} /^ +[0-9]+ .*cells$$/{print unit, $$1}' $(FLOW)/synth_units.txt
 
 floorplan: $(FLOW)/2_1_floorplan.odb
-$(FLOW)/2_1_floorplan.odb: $(FLOW)/1_synth.v flow/floorplan.tcl flow/libs.tcl flow/settings.tcl
+$(FLOW)/2_1_floorplan.odb: $(call inputs,$(FLOW)/1_synth.v flow/floorplan.tcl $(OPENROAD_COMMON))
 	$(call stage,2_1_floorplan,$(OPENROAD_RUN) flow/floorplan.tcl)
 	@grep -E "^(outline|macros):" $(FLOW_LOG)/2_1_floorplan.log
 
 pdn: $(FLOW)/2_2_pdn.odb
-$(FLOW)/2_2_pdn.odb: $(FLOW)/2_1_floorplan.odb flow/pdn.tcl
+$(FLOW)/2_2_pdn.odb: $(call inputs,$(FLOW)/2_1_floorplan.odb flow/pdn.tcl $(OPENROAD_COMMON))
 	$(call stage,2_2_pdn,$(OPENROAD_RUN) flow/pdn.tcl)
 
 taps: $(FLOW)/2_3_taps.odb
-$(FLOW)/2_3_taps.odb: $(FLOW)/2_2_pdn.odb flow/taps.tcl
+$(FLOW)/2_3_taps.odb: $(call inputs,$(FLOW)/2_2_pdn.odb flow/taps.tcl $(OPENROAD_COMMON))
 	$(call stage,2_3_taps,$(OPENROAD_RUN) flow/taps.tcl)
 
 scan-swap: $(FLOW)/2_4_scan_swap.odb
-$(FLOW)/2_4_scan_swap.odb: $(FLOW)/2_3_taps.odb flow/scan_swap.tcl
+$(FLOW)/2_4_scan_swap.odb: $(call inputs,$(FLOW)/2_3_taps.odb flow/scan_swap.tcl $(OPENROAD_COMMON))
 	$(call stage,2_4_scan_swap,$(OPENROAD_RUN) flow/scan_swap.tcl)
 	@grep "^scan:" $(FLOW_LOG)/2_4_scan_swap.log
 
 global-place: $(FLOW)/3_1_global_place.odb
-$(FLOW)/3_1_global_place.odb: $(FLOW)/2_4_scan_swap.odb flow/global_place.tcl sdc/baltoro_phs_func.sdc
+$(FLOW)/3_1_global_place.odb: $(call inputs,$(FLOW)/2_4_scan_swap.odb flow/global_place.tcl sdc/baltoro_phs_func.sdc $(OPENROAD_COMMON))
 	$(call stage,3_1_global_place,$(OPENROAD_RUN) flow/global_place.tcl)
 
 scan-stitch: $(FLOW)/3_2_scan_stitch.odb
-$(FLOW)/3_2_scan_stitch.odb: $(FLOW)/3_1_global_place.odb flow/scan_stitch.tcl
+$(FLOW)/3_2_scan_stitch.odb: $(call inputs,$(FLOW)/3_1_global_place.odb flow/scan_stitch.tcl $(OPENROAD_COMMON))
 	$(call stage,3_2_scan_stitch,$(OPENROAD_RUN) flow/scan_stitch.tcl)
 	@grep "^scan:" $(FLOW_LOG)/3_2_scan_stitch.log
 
 place: $(FLOW)/3_3_place.odb
-$(FLOW)/3_3_place.odb: $(FLOW)/3_2_scan_stitch.odb flow/place.tcl sdc/baltoro_phs_func.sdc
+$(FLOW)/3_3_place.odb: $(call inputs,$(FLOW)/3_2_scan_stitch.odb flow/place.tcl sdc/baltoro_phs_func.sdc $(OPENROAD_COMMON))
 	$(call stage,3_3_place,$(OPENROAD_RUN) flow/place.tcl)
 
-place-report: $(FLOW)/3_3_place.odb flow/place_report.tcl sdc/baltoro_phs_func.sdc sdc/baltoro_phs_shift.sdc
+place-report: $(FLOW)/reports/place_report.done
+$(FLOW)/reports/place_report.done: $(call inputs,$(FLOW)/3_3_place.odb flow/place_report.tcl \
+		sdc/baltoro_phs_func.sdc sdc/baltoro_phs_shift.sdc $(OPENROAD_COMMON))
 	$(call stage,3_4_report_func,FLOW_MODE=func $(OPENROAD_RUN) flow/place_report.tcl)
 	$(call stage,3_4_report_shift,FLOW_MODE=shift $(OPENROAD_RUN) flow/place_report.tcl)
 	@grep -hE "^(wns|tns|worst|placed design)" $(FLOW_LOG)/3_4_report_func.log $(FLOW_LOG)/3_4_report_shift.log
+	@touch $@
+
+# Clock tree, then setup and hold repair at SS and FF
+cts: $(FLOW)/4_1_cts.odb
+$(FLOW)/4_1_cts.odb: $(call inputs,$(FLOW)/3_3_place.odb flow/cts.tcl $(ROUTED_COMMON))
+	$(call stage,4_1_cts,$(OPENROAD_RUN) flow/cts.tcl)
+	@grep -E "^(clock|repair|timing):" $(FLOW_LOG)/4_1_cts.log || true
+
+global-route: $(FLOW)/5_1_global_route.odb
+$(FLOW)/5_1_global_route.odb: $(call inputs,$(FLOW)/4_1_cts.odb flow/global_route.tcl $(ROUTED_COMMON))
+	$(call stage,5_1_global_route,$(OPENROAD_RUN) flow/global_route.tcl)
+	@grep -E "^(route|repair|timing):" $(FLOW_LOG)/5_1_global_route.log || true
+
+detail-route: $(FLOW)/5_2_detail_route.odb
+$(FLOW)/5_2_detail_route.odb: $(call inputs,$(FLOW)/5_1_global_route.odb flow/detail_route.tcl $(OPENROAD_COMMON))
+	$(call stage,5_2_detail_route,$(OPENROAD_RUN) flow/detail_route.tcl)
+	@grep -E "^route:" $(FLOW_LOG)/5_2_detail_route.log || true
+
+# Last repairs on the routed database
+eco: $(FLOW)/5_3_eco.odb
+$(FLOW)/5_3_eco.odb: $(call inputs,$(FLOW)/5_2_detail_route.odb flow/eco.tcl $(ROUTED_COMMON))
+	$(call stage,5_3_eco,$(OPENROAD_RUN) flow/eco.tcl)
+	@grep -E "^(eco|timing):" $(FLOW_LOG)/5_3_eco.log || true
+
+fill: $(FLOW)/5_4_fill.odb
+$(FLOW)/5_4_fill.odb: $(call inputs,$(FLOW)/5_3_eco.odb flow/fill.tcl $(OPENROAD_COMMON))
+	$(call stage,5_4_fill,$(OPENROAD_RUN) flow/fill.tcl)
+
+# Final database, DEF and netlist, with extracted timing at SS and FF and the grid's own drop
+final: $(FLOW)/6_final.odb
+$(FLOW)/6_final.odb: $(call inputs,$(FLOW)/5_4_fill.odb flow/final.tcl $(ROUTED_COMMON) sdc/baltoro_phs_shift.sdc)
+	$(call stage,6_1_final,$(OPENROAD_RUN) flow/final.tcl)
+	@grep -E "^(final|timing):|IR drop" $(FLOW_LOG)/6_1_final.log || true
+
+# GDS streamed by KLayout from the final DEF, the cells kept as instances of the kit's layouts
+gds: $(FLOW)/6_final.gds
+$(FLOW)/6_final.gds: $(call inputs,$(FLOW)/6_final.odb flow/gds.py)
+	$(call stage,6_2_gds,klayout -zz -rd in_def=$(FLOW)/6_final.def -rd out_gds=$@ -r flow/gds.py)
+
+flow-all: gds
 
 # Own checks on what the flow produced
 checks: $(FLOW)/3_3_place.odb
 	python3 scripts/cell_audit.py $(FLOW)/1_synth.v $(FLOW)/2_1_floorplan.v $(FLOW)/3_3_place.v
 	python3 scripts/slvt_share.py $(FLOW)/3_3_place.v
 	$(OPENROAD_RUN) -python scripts/floorplan_check.py $(FLOW)/3_3_place.odb $(FLOW)/scan_chains.txt
+
+# The same on the routed database, with every netlist the flow wrote
+checks-final: $(FLOW)/6_final.odb
+	python3 scripts/cell_audit.py $(FLOW)/1_synth.v $(FLOW)/2_1_floorplan.v $(FLOW)/3_3_place.v \
+		$(FLOW)/4_1_cts.v $(FLOW)/5_1_global_route.v $(FLOW)/5_2_detail_route.v $(FLOW)/5_3_eco.v $(FLOW)/6_final.v
+	python3 scripts/slvt_share.py $(FLOW)/6_final.v
+	$(OPENROAD_RUN) -python scripts/floorplan_check.py $(FLOW)/6_final.odb $(FLOW)/scan_chains.txt
 
 # Each own check must fail on its bad input
 check-fails:
@@ -88,6 +165,16 @@ check-fails:
 # What CI runs of the flow: through global placement, the early sign-off on the placed database, own checks
 ci-flow: global-place place place-report checks check-fails
 	signoff run signoff/baltoro_phs.toml --early $(FLOW)/3_3_place.odb --out build/signoff_early
+
+# From a clean build/flow to GDS, then the whole sign-off and the own checks; every step runs,
+# and any failure fails the target
+flow-signoff:
+	rm -rf $(FLOW)
+	$(MAKE) gds
+	@status=0; \
+	signoff run signoff/baltoro_phs.toml --out build/signoff_full || status=1; \
+	$(MAKE) checks-final check-fails || status=1; \
+	exit $$status
 
 flow-clean:
 	rm -rf $(FLOW)

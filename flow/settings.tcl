@@ -32,3 +32,11 @@ set scan_chains 8
 # Placement
 set place_density 0.62
 set clock_chains {clk {0 1 2 3 4 5 6} apb_clk {7}}
+
+# Clock tree
+set clock_wire_layer M5
+set min_clock_layer M4
+
+# Global and detailed routing
+set route_layer_adjustment 0.25
+set fill_cells {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L}
