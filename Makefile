@@ -8,7 +8,7 @@ CONFIG := signoff/baltoro_phs.toml
 
 -include flow/flow.mk
 
-.PHONY: help test ci model bench mutants signoff-early signoff
+.PHONY: help test ci model bench mutants xcheck signoff
 
 help:
 	@echo "make test      what CI runs: lock, design, bench, mutants, the flow through global placement, early sign-off, own checks"
@@ -27,6 +27,9 @@ bench:
 
 mutants:
 	signoff run $(CONFIG) --only mutants --out build/signoff_mutants
+
+xcheck: build/flow/1_synth.v
+	bash tests/xcheck/run.sh
 
 signoff:
 	signoff run $(CONFIG)

@@ -30,6 +30,10 @@ step function signoff run signoff/baltoro_phs.toml --only lock,design,bench,muta
 # Flow through placement, the early sign-off on the placed database, and the own checks
 step flow make ci-flow
 
+# Four-state reset simulation on the synthesized netlist, and its bad case
+step xcheck bash tests/xcheck/run.sh
+step xcheck_bad_case bash -c '! bash tests/xcheck/run.sh bad'
+
 echo "${failures[*]:-}" >build/ci/failures.txt
 echo "ci: $passed passed, $failed failed"
 [ "$failed" -eq 0 ]
