@@ -289,6 +289,7 @@ module baltoro_phs
   phs_release u_release (
     .clk(clk),
     .rst(clk_rst),
+    .scan_enable(scan_en),
     .request(request),
     .append_valid(append_valid),
     .append_handle(append_handle),

@@ -18,38 +18,37 @@ module phs_bit_map #(
   localparam int GROUP_BITS = $clog2(GROUPS);
 
   // Decoded ports
-  logic [SETS-1:0][GROUPS-1:0] set_group;
-  logic [SETS-1:0][31:0]       set_bit;
-  logic [GROUPS-1:0]           clear_group;
-  logic [31:0]                 clear_bit;
+  logic [GROUPS-1:0] set_group [SETS];
+  logic [31:0]       set_bit [SETS];
+  logic [GROUPS-1:0] clear_group;
+  logic [31:0]       clear_bit;
 
-  always_comb begin
-    for (int port = 0; port < SETS; port++) begin
-      set_group[port] = set_valid[port] ? GROUPS'(1) << set_index[port][5 +: GROUP_BITS] : '0;
-      set_bit[port] = 32'b1 << set_index[port][4:0];
-    end
-    clear_group = clear_valid ? GROUPS'(1) << clear_index[5 +: GROUP_BITS] : '0;
-    clear_bit = 32'b1 << clear_index[4:0];
+  for (genvar port = 0; port < SETS; port++) begin : g_port
+    assign set_group[port] = set_valid[port] ? GROUPS'(1) << set_index[port][5 +: GROUP_BITS] : '0;
+    assign set_bit[port] = 32'b1 << set_index[port][4:0];
   end
+
+  assign clear_group = clear_valid ? GROUPS'(1) << clear_index[5 +: GROUP_BITS] : '0;
+  assign clear_bit = 32'b1 << clear_index[4:0];
 
   // Flags by group
   for (genvar group = 0; group < GROUPS; group++) begin : g_group
-    logic [31:0] set_mask;
+    logic [31:0] set_mask [SETS + 1];
     logic [31:0] clear_mask;
 
-    always_comb begin
-      set_mask = '0;
-      for (int port = 0; port < SETS; port++) begin
-        set_mask = set_mask | (set_group[port][group] ? set_bit[port] : 32'b0);
-      end
-      clear_mask = clear_group[group] ? clear_bit : 32'b0;
+    assign set_mask[0] = 32'b0;
+
+    for (genvar port = 0; port < SETS; port++) begin : g_set
+      assign set_mask[port + 1] = set_mask[port] | (set_group[port][group] ? set_bit[port] : 32'b0);
     end
+
+    assign clear_mask = clear_group[group] ? clear_bit : 32'b0;
 
     always_ff @(posedge clk) begin
       if (rst) begin
         flags[32 * group +: 32] <= RESET_VALUE[32 * group +: 32];
       end else begin
-        flags[32 * group +: 32] <= (flags[32 * group +: 32] & ~clear_mask) | set_mask;
+        flags[32 * group +: 32] <= (flags[32 * group +: 32] & ~clear_mask) | set_mask[SETS];
       end
     end
   end

@@ -158,16 +158,9 @@ module phs_ctx_update
 
   assign way = !is_descriptor ? slot.way : (use_previous ? writeback.way : lookup.way);
 
-  always_comb begin
-    ways_valid = lookup.ways_valid;
-    if (previous_set_written) begin
-      for (int index = 0; index < 4; index++) begin
-        if (writeback.way[index]) begin
-          ways_valid[index] = writeback.word.valid;
-        end
-      end
-    end
-  end
+  assign ways_valid = previous_set_written
+    ? (lookup.ways_valid & ~writeback.way) | (writeback.way & {4{writeback.word.valid}})
+    : lookup.ways_valid;
 
   // Free way, lowest first
   logic [3:0] free_way;

@@ -199,7 +199,7 @@ module phs_lookup
 
   // Stage 1: match against the four updates that the read will miss
   slot_t   read_slot;
-  update_t delayed [1:2];
+  update_t [2:1] delayed;
   logic [3:0] read_same_set;
   logic [3:0] read_same_tag;
   logic       read_set_ok;
@@ -230,7 +230,7 @@ module phs_lookup
   end
 
   // Stage 2: way words registered
-  context_t   way_word [4];
+  context_t [3:0] way_word;
   logic [3:0] compare_same_set;
   logic [3:0] compare_same_tag;
   logic       compare_set_ok;
@@ -249,18 +249,26 @@ module phs_lookup
     end
   end
 
+  // Way words load only behind a read
+  logic word_clock;
+
+  phs_clock_gate u_word_gate (
+    .clk(clk),
+    .enable(read_slot.valid),
+    .test_enable(scan_enable),
+    .gclk(word_clock)
+  );
+
   for (genvar way = 0; way < 4; way++) begin : g_way_word
-    always_ff @(posedge clk) begin
-      if (read_slot.valid) begin
-        way_word[way] <= ctx_rd_data[64 * way +: 64];
-      end
+    always_ff @(posedge word_clock) begin
+      way_word[way] <= ctx_rd_data[64 * way +: 64];
     end
   end
 
   assign release_set = compare_slot.set;
 
   // Stage 3: forwarding sources, newest first
-  update_t    source [3];
+  update_t [2:0] source;
   logic [2:0] source_same_set;
   logic [2:0] source_same_tag;
   logic       by_handle;
@@ -272,28 +280,33 @@ module phs_lookup
   assign source_same_tag = compare_same_tag[3:1];
   assign by_handle = compare_slot.source != SOURCE_DESCRIPTOR;
 
-  logic [2:0] source_pick;
-  logic [3:0] stale;
-  logic [3:0] stale_valid;
+  logic [2:0]      source_pick;
+  logic [2:0]      source_write;
+  logic [2:0]      source_valid;
+  logic [2:0][3:0] source_way;
+  logic [3:0]      stale;
+  logic [3:0]      stale_valid;
 
-  always_comb begin
-    stale = 4'b0;
-    stale_valid = 4'b0;
-    for (int index = 2; index >= 0; index--) begin
-      for (int way = 0; way < 4; way++) begin
-        if (source_same_set[index] && source[index].write && source[index].way[way]) begin
-          stale[way] = 1'b1;
-          stale_valid[way] = source[index].word.valid;
-        end
-      end
-    end
-  end
-
-  for (genvar index = 0; index < 3; index++) begin : g_pick
+  for (genvar index = 0; index < 3; index++) begin : g_source
+    assign source_write[index] = source[index].write && source_same_set[index];
+    assign source_valid[index] = source[index].word.valid;
+    assign source_way[index] = source[index].way;
     assign source_pick[index] = by_handle
-      ? source_same_set[index] && source[index].write && (source[index].way & compare_slot.way) != 4'b0
-      : source_same_set[index] && source_same_tag[index] && source[index].write;
+      ? source_write[index] && (source_way[index] & compare_slot.way) != 4'b0
+      : source_write[index] && source_same_tag[index];
   end
+
+  // Stale ways and their valid bits, youngest source first
+  logic [2:0][3:0] source_ways_written;
+
+  for (genvar index = 0; index < 3; index++) begin : g_stale
+    assign source_ways_written[index] = source_write[index] ? source_way[index] : 4'b0;
+  end
+
+  assign stale = source_ways_written[0] | source_ways_written[1] | source_ways_written[2];
+  assign stale_valid = (source_ways_written[0] & {4{source_valid[0]}})
+    | (~source_ways_written[0] & source_ways_written[1] & {4{source_valid[1]}})
+    | (~source_ways_written[0] & ~source_ways_written[1] & source_ways_written[2] & {4{source_valid[2]}});
 
   // Newest matching update
   logic       forward;
@@ -302,17 +315,19 @@ module phs_lookup
   logic       forward_tag;
 
   always_comb begin
-    forward = 1'b0;
-    forward_word = '0;
-    forward_way = 4'b0;
-    forward_tag = 1'b0;
-    for (int index = 2; index >= 0; index--) begin
-      if (source_pick[index]) begin
-        forward = 1'b1;
-        forward_word = source[index].word;
-        forward_way = source[index].way;
-        forward_tag = source_same_tag[index];
-      end
+    forward = source_pick != 3'b0;
+    if (source_pick[0]) begin
+      forward_word = source[0].word;
+      forward_way = source[0].way;
+      forward_tag = source_same_tag[0];
+    end else if (source_pick[1]) begin
+      forward_word = source[1].word;
+      forward_way = source[1].way;
+      forward_tag = source_same_tag[1];
+    end else begin
+      forward_word = source[2].word;
+      forward_way = source[2].way;
+      forward_tag = source_same_tag[2];
     end
   end
 
@@ -322,9 +337,12 @@ module phs_lookup
   logic [3:0] macro_select;
   context_t   macro_word;
 
+  logic [3:0] macro_valid;
+
   for (genvar way = 0; way < 4; way++) begin : g_tag
+    assign macro_valid[way] = way_word[way].valid;
     assign macro_tag[way] = way_word[way].tag == compare_slot.id[23:7];
-    assign macro_hit[way] = way_word[way].valid && macro_tag[way] && !stale[way];
+    assign macro_hit[way] = macro_valid[way] && macro_tag[way] && !stale[way];
   end
 
   assign macro_select = by_handle ? compare_slot.way : macro_hit;
@@ -357,9 +375,7 @@ module phs_lookup
       result_next.hit = forward ? forward_word.valid : macro_hit != 4'b0;
       result_next.way = forward ? forward_way : macro_hit;
     end
-    for (int way = 0; way < 4; way++) begin
-      result_next.ways_valid[way] = stale[way] ? stale_valid[way] : way_word[way].valid;
-    end
+    result_next.ways_valid = (stale & stale_valid) | (~stale & macro_valid);
     result_next.ways_releasing = release_ways;
     result_next.previous_same_tag = compare_same_tag[0];
   end

@@ -9,6 +9,7 @@ module phs_release
 (
   input  logic         clk,
   input  logic         rst,
+  input  logic         scan_enable,
 
   input  request_t     request,
   input  logic         append_valid,
@@ -60,6 +61,7 @@ module phs_release
 
   // Request FIFO
   walk_t      queue [DEPTH];
+  logic [8:0] queue_handle [DEPTH];
   logic [2:0] queue_count;
   logic [2:0] fetch_reserved;
   logic       queue_room;
@@ -99,6 +101,7 @@ module phs_release
 
   // Replay buffer
   replay_t    buffer [BUFFER];
+  logic [8:0] buffer_handle [BUFFER];
   logic [2:0] buffer_count;
   logic       buffer_pop;
   logic       read_room;
@@ -114,7 +117,7 @@ module phs_release
   always_comb begin
     closing_outstanding = flight_capture && flight_walk.handle == closing.handle;
     for (int index = 0; index < BUFFER; index++) begin
-      if (3'(index) < buffer_count && buffer[index].handle == closing.handle) begin
+      if (3'(index) < buffer_count && buffer_handle[index] == closing.handle) begin
         closing_outstanding = 1'b1;
       end
     end
@@ -123,6 +126,16 @@ module phs_release
   assign closing_append = append_valid && append_handle == closing.handle;
   assign ending_valid = closing_valid && !closing_again && !closing_outstanding && !closing_append;
   assign ending_handle = closing.handle;
+
+  // Queue head with the append of this cycle
+  walk_t queue_head;
+
+  always_comb begin
+    queue_head = queue[0];
+    if (append_valid && append_handle == queue_handle[0]) begin
+      queue_head.tail = append_tail;
+    end
+  end
 
   // Walk step
   logic       walk_append;
@@ -199,10 +212,7 @@ module phs_release
         end
       end else if (load_queue) begin
         walk_valid <= 1'b1;
-        walk <= queue[0];
-        if (append_valid && append_handle == queue[0].handle) begin
-          walk.tail <= append_tail;
-        end
+        walk <= queue_head;
       end else if (walk_done) begin
         walk_valid <= 1'b0;
       end
@@ -230,21 +240,37 @@ module phs_release
 
   for (genvar index = 0; index < DEPTH; index++) begin : g_queue
     logic [2:0] slot_after_pop;
+    walk_t      entry;
+    walk_t      behind;
+    walk_t      shifted;
+    walk_t      kept;
 
     assign slot_after_pop = queue_count - 3'(queue_pop);
+    assign behind = queue[(index + 1) % DEPTH];
+
+    always_comb begin
+      shifted = behind;
+      if (append_valid && append_handle == behind.handle) begin
+        shifted.tail = append_tail;
+      end
+      kept = entry;
+      if (append_valid && append_handle == entry.handle) begin
+        kept.tail = append_tail;
+      end
+    end
 
     always_ff @(posedge clk) begin
       if (queue_push && slot_after_pop == 3'(index)) begin
-        queue[index] <= request_walk;
+        entry <= request_walk;
       end else if (queue_pop && index + 1 < DEPTH) begin
-        queue[index] <= queue[(index + 1) % DEPTH];
-        if (append_valid && append_handle == queue[(index + 1) % DEPTH].handle) begin
-          queue[index].tail <= append_tail;
-        end
-      end else if (append_valid && append_handle == queue[index].handle) begin
-        queue[index].tail <= append_tail;
+        entry <= shifted;
+      end else begin
+        entry <= kept;
       end
     end
+
+    assign queue[index] = entry;
+    assign queue_handle[index] = entry.handle;
   end
 
   // Replay buffer
@@ -270,16 +296,31 @@ module phs_release
 
   for (genvar index = 0; index < BUFFER; index++) begin : g_buffer
     logic [2:0] slot_after_pop;
+    logic       load_here;
+    logic       entry_clock;
 
     assign slot_after_pop = buffer_count - 3'(buffer_pop);
+    assign load_here = flight_capture && slot_after_pop == 3'(index);
 
-    always_ff @(posedge clk) begin
-      if (flight_capture && slot_after_pop == 3'(index)) begin
-        buffer[index] <= captured;
-      end else if (buffer_pop && index + 1 < BUFFER) begin
-        buffer[index] <= buffer[(index + 1) % BUFFER];
+    phs_clock_gate u_gate (
+      .clk(clk),
+      .enable(load_here || buffer_pop),
+      .test_enable(scan_enable),
+      .gclk(entry_clock)
+    );
+
+    replay_t entry;
+
+    always_ff @(posedge entry_clock) begin
+      if (load_here) begin
+        entry <= captured;
+      end else if (index + 1 < BUFFER) begin
+        entry <= buffer[(index + 1) % BUFFER];
       end
     end
+
+    assign buffer[index] = entry;
+    assign buffer_handle[index] = entry.handle;
   end
 
   assign free_valid = flight_capture;
