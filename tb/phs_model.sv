@@ -166,9 +166,10 @@ package phs_model_pkg;
     int exact_picks;
     int bounded_picks;
 
-    function new(int cores);
-      num_cores = cores;
-      cores_per_cluster = cores / 8;
+    // The core count is not known until the bench has read the ID register
+    function new();
+      num_cores = 0;
+      cores_per_cluster = 0;
       errors = 0;
       first_error = "";
       quiet_errors = 0;
@@ -184,6 +185,11 @@ package phs_model_pkg;
         table_pending_valid[entry] = 0;
       end
       clk_reset();
+    endfunction
+
+    function void set_cores(int cores);
+      num_cores = cores;
+      cores_per_cluster = cores / 8;
     endfunction
 
     function void fail(string text);

@@ -4,8 +4,6 @@
 module phs_tb;
   import phs_model_pkg::*;
 
-  localparam int NUM_CORES = 64;
-
   localparam bit [11:0] CTRL = 12'h000;
   localparam bit [11:0] STATUS = 12'h004;
   localparam bit [11:0] THRESH = 12'h008;
@@ -86,6 +84,11 @@ module phs_tb;
   );
 
   phs_model model;
+
+  // Core count from the ID register, read once at the first power-up; clusters stay at eight
+  int num_cores;
+  int cluster_size;
+
   string test_list;
   string test_name;
   longint cycle;
@@ -806,6 +809,17 @@ module phs_tb;
     if (value[2:0] !== 3'b011 || value[25:16] !== 0) begin
       fail($sformatf("STATUS reads %h after the sweep, expected ready, idle, disabled and no context", value));
     end
+    if (num_cores == 0) begin
+      reg_read_work(ID, value, 0);
+      if (value[31:8] !== 24'h504853) fail($sformatf("ID reads %h, expected 504853 in bits 31 to 8", value));
+      if (value[7:0] < 32 || value[7:0] > 64 || value[2:0] != 0) begin
+        fail($sformatf("ID reads %h: NUM_CORES %0d is not a multiple of 8 from 32 to 64", value, value[7:0]));
+      end
+      num_cores = value[7:0];
+      cluster_size = num_cores / 8;
+      model.set_cores(num_cores);
+      $display("ID: %0d cores in eight clusters of %0d", num_cores, cluster_size);
+    end
     for (int entry = 0; entry < entries; entry++) begin
       entry_value[entry] = make_entry(entry, 0);
       write_entry_work(entry, entry_value[entry]);
@@ -1410,7 +1424,8 @@ module phs_tb;
     end
     wait_idle(40, 2000, "r5 headers");
     // cluster loads count the pick of the cycle before
-    expected = '{0, 8, 16, 24, 32, 40, 48, 56, 1};
+    for (int index = 0; index < 8; index++) expected[index] = index * cluster_size;
+    expected[8] = 1;
     for (int index = 0; index < 9; index++) begin
       first = find_dispatch(ids[index], KIND_HEADER);
       if (dispatch_log[first].core != expected[index]) begin
@@ -1425,18 +1440,18 @@ module phs_tb;
     reg_write(THRESH, 32'h0000_1002);
     id = ids[0];
     hold_payload[id] = 1;
-    // with the threshold at 2, cores 0 and 2 to 7 take one payload each and cores 0 to 6 a
-    // second, so core 7 is the only core of cluster 0 one below the threshold
-    for (int payload = 0; payload < 14; payload++) send_payload(id);
+    // with the threshold at 2, every core of cluster 0 but core 1 takes one payload and
+    // every core but the last a second, so the last core is the only one below the threshold
+    for (int payload = 0; payload < 2 * (cluster_size - 1); payload++) send_payload(id);
     wait_idle(40, 2000, "r5 fill");
     send_payload(id);
     send_payload(id);
     wait_idle(40, 2000, "r5 pair");
-    first = find_dispatch(id, KIND_PAYLOAD, 14);
+    first = find_dispatch(id, KIND_PAYLOAD, 2 * (cluster_size - 1));
     $display("r5: payloads one below the threshold went to cores %0d and %0d", dispatch_log[first].core, dispatch_log[first + 1].core);
-    if (dispatch_log[first].core != 7 || dispatch_log[first + 1].core != 9) begin
-      fail($sformatf("r5: payloads one below the spill threshold went to cores %0d and %0d, expected 7 and then a spill to 9",
-                     dispatch_log[first].core, dispatch_log[first + 1].core));
+    if (dispatch_log[first].core != cluster_size - 1 || dispatch_log[first + 1].core != cluster_size + 1) begin
+      fail($sformatf("r5: payloads one below the spill threshold went to cores %0d and %0d, expected %0d and then a spill to %0d",
+                     dispatch_log[first].core, dispatch_log[first + 1].core, cluster_size - 1, cluster_size + 1));
     end
     release_everything(cycle + 2);
     hold_header.delete();
@@ -1450,6 +1465,7 @@ module phs_tb;
   task automatic test_s2_cluster();
     bit [23:0] id;
     int header;
+    int done_core;
     power_up();
     time_payload = 20;
     time_completion = 10;
@@ -1460,18 +1476,22 @@ module phs_tb;
     for (int payload = 0; payload < 4; payload++) send_payload(id);
     wait_idle(40, 2000, "s2 header");
     header = find_dispatch(id, KIND_HEADER);
-    // the fabric ran the header handler on core 44 and drains core 0 itself
+    // the fabric ran the header handler in the middle of cluster 5 and drains core 0 itself
+    done_core = 5 * cluster_size + cluster_size / 2;
     held_events.delete();
     held_ids.delete();
     held_kinds.delete();
     hold_header.delete(id);
-    push_event(event_word(EVENT_HEADER_DONE, 44, dispatch_log[header].ctx, id, 1'b1));
+    push_event(event_word(EVENT_HEADER_DONE, done_core, dispatch_log[header].ctx, id, 1'b1));
     push_event(event_word(EVENT_CORE_FREE, dispatch_log[header].core, 9'd0, 24'd0, 1'b0));
     wait_idle(40, 2000, "s2 release");
     for (int payload = 0; payload < 4; payload++) begin
       int index;
       index = find_dispatch(id, KIND_PAYLOAD, payload);
-      if (dispatch_log[index].core / 8 != 5) fail($sformatf("s2: payload went to core %0d, outside cluster 5 of the header-done", dispatch_log[index].core));
+      if (dispatch_log[index].core / cluster_size != 5) begin
+        fail($sformatf("s2: payload went to core %0d, outside cluster 5 of the header-done on core %0d",
+                       dispatch_log[index].core, done_core));
+      end
     end
     send_completion(id);
     check_drained("s2_cluster");
@@ -1486,7 +1506,8 @@ module phs_tb;
     time_completion = 10;
     enable_block();
     for (int message = 0; message < 4; message++) ids[message] = 24'h620000 + 9 * message;
-    // header 0 ends with keep: core 0 stays loaded, so the next header goes to core 8
+    // header 0 ends with keep: core 0 stays loaded, so the next header goes to the first core
+    // of cluster 1
     hold_header[ids[0]] = 1;
     send_header(ids[0], 1);
     wait_idle(40, 2000, "s3 first");
@@ -1500,10 +1521,10 @@ module phs_tb;
     hold_header[ids[1]] = 1;
     send_header(ids[1], 2);
     wait_idle(40, 2000, "s3 second");
-    if (dispatch_log[find_dispatch(ids[1], KIND_HEADER)].core != 8) fail("s3: a done event with keep freed the core's load");
+    if (dispatch_log[find_dispatch(ids[1], KIND_HEADER)].core != cluster_size) fail("s3: a done event with keep freed the core's load");
     // the core-free releases core 0, and one on an idle core saturates at 0
     push_event(event_word(EVENT_CORE_FREE, 0, 9'd0, 24'd0, 1'b0));
-    push_event(event_word(EVENT_CORE_FREE, 20, 9'd0, 24'd0, 1'b0));
+    push_event(event_word(EVENT_CORE_FREE, 2 * cluster_size + cluster_size / 2, 9'd0, 24'd0, 1'b0));
     wait_idle(40, 2000, "s3 core-free");
     send_header(ids[2], 3);
     wait_idle(40, 2000, "s3 third");
@@ -1585,6 +1606,11 @@ module phs_tb;
     push_event(event_word(EVENT_HEADER_DONE, dispatch_log[header].core, dispatch_log[header].ctx, id ^ 24'h800000, 1'b1));
     push_event(event_word(3, dispatch_log[header].core, dispatch_log[header].ctx, id, 1'b0));
     push_event(event_word(EVENT_HANDLER_DONE, dispatch_log[header].core, dispatch_log[header].ctx, id, 1'b1));
+    // with fewer than 64 cores, a core number past the last is discarded, loads included
+    if (num_cores < 64) begin
+      push_event(event_word(EVENT_HEADER_DONE, num_cores, dispatch_log[header].ctx, id, 1'b0));
+      push_event(event_word(EVENT_CORE_FREE, 63, 9'd0, 24'd0, 1'b0));
+    end
     push_event(event_word(EVENT_HEADER_DONE, dispatch_log[header].core, dispatch_log[header].ctx, id, 1'b0));
     // a second header-done
     push_event(event_word(EVENT_HEADER_DONE, dispatch_log[header].core, dispatch_log[header].ctx, id, 1'b1));
@@ -1839,7 +1865,7 @@ module phs_tb;
       apb_rst_n = 1'b1;
       apb_transfer(0, ID, 32'h0, 4'h0, 1, rdata, error, completed);
       if (!completed || error) fail("r6_apb_reset: ID read in the first cycle after apb_rst_n failed");
-      if (rdata != {24'h504853, 8'(NUM_CORES)}) fail($sformatf("r6_apb_reset: ID reads %h", rdata));
+      if (rdata != {24'h504853, 8'(num_cores)}) fail($sformatf("r6_apb_reset: ID reads %h", rdata));
       reg_expect(CTRL, 32'h1, "after apb_rst_n");
       reg_expect(THRESH, thresh_shadow, "after apb_rst_n");
       for (int word = 0; word < 8; word++) reg_expect(HT_DATA + 12'(4 * word), ht_data_shadow[word], "staging after apb_rst_n");
@@ -1900,7 +1926,7 @@ module phs_tb;
     bit error;
     bit completed;
     power_up(4);
-    reg_expect(ID, {24'h504853, 8'(NUM_CORES)}, "ID");
+    reg_expect(ID, {24'h504853, 8'(num_cores)}, "ID");
     reg_expect(THRESH, 32'h0000_1008, "THRESH reset");
     reg_expect(CTRL, 32'h0, "CTRL reset");
     // byte strobes and unnamed bits
@@ -2178,7 +2204,7 @@ module phs_tb;
     // the header's unit stays taken until a core-free
     push_event(event_word(EVENT_HEADER_DONE, dispatch_log[header].core, dispatch_log[header].ctx, id, 1'b1));
     wait_idle(40, 2000, "load_saturation header-done");
-    for (int payload = 0; payload < 64 * 63; payload++) send_payload(id);
+    for (int payload = 0; payload < num_cores * 63; payload++) send_payload(id);
     wait_idle(40, 20000, "load_saturation fill");
     void'(release_held(id, KIND_PAYLOAD, -1, 1, cycle + 2));
     hold_payload.delete(id);
@@ -2189,70 +2215,84 @@ module phs_tb;
     if (model.counts[LOAD_ERR] != 2) fail($sformatf("load_saturation: model expects %0d saturations, the case needs 2", model.counts[LOAD_ERR]));
   endtask
 
-  // Two payloads on consecutive cycles into cluster 5 while its least-loaded core sits
-  // between a busier core and an idle one: the second pick must see the first and take
-  // the idle core
+  // Two payloads on consecutive cycles into each cluster in turn while its least-loaded
+  // core sits between a busier core and an idle one: the second pick must see the first
+  // and take the idle core
   task automatic test_pick_backup();
-    bit [23:0] ids[6];
+    bit [23:0] ids[8];
     bit [23:0] id;
     int header;
     int first;
+    int base;
     int index;
     int released;
+    string loads;
     power_up();
     time_payload = 20;
     time_completion = 10;
     enable_block();
-    for (int message = 0; message < 6; message++) begin
-      ids[message] = 24'h640000 + 13 * message;
-      hold_header[ids[message]] = 1;
-      send_header(ids[message], message % 4);
+    for (int cluster = 0; cluster < 8; cluster++) begin
+      ids[cluster] = 24'h640000 + 24'(13 * cluster);
+      hold_header[ids[cluster]] = 1;
+      send_header(ids[cluster], cluster % 4);
     end
     wait_idle(40, 2000, "pick_backup headers");
-    id = ids[5];
-    header = find_dispatch(id, KIND_HEADER);
-    if (dispatch_log[header].core != 40) fail($sformatf("pick_backup: sixth header went to core %0d, expected 40", dispatch_log[header].core));
-    void'(release_held(id, KIND_HEADER, -1, 1, cycle + 2));
-    hold_header.delete(id);
+    for (int cluster = 0; cluster < 8; cluster++) begin
+      header = find_dispatch(ids[cluster], KIND_HEADER);
+      if (dispatch_log[header].core != cluster * cluster_size) begin
+        fail($sformatf("pick_backup: header %0d went to core %0d, expected %0d", cluster, dispatch_log[header].core,
+                       cluster * cluster_size));
+      end
+      void'(release_held(ids[cluster], KIND_HEADER, -1, 1, cycle + 2 + cluster));
+      hold_header.delete(ids[cluster]);
+    end
     wait_idle(40, 2000, "pick_backup header-done");
 
-    // nine payloads take cores 40 to 47 and then 40 again
-    hold_payload[id] = 1;
-    for (int payload = 0; payload < 9; payload++) send_payload(id);
-    wait_idle(40, 2000, "pick_backup fill");
+    loads = " 2";
+    for (int member = 1; member < cluster_size; member++) loads = {loads, " 0"};
+    for (int cluster = 0; cluster < 8; cluster++) begin
+      id = ids[cluster];
+      base = cluster * cluster_size;
 
-    // cores 41 to 47 end their handlers, core 40 keeps two
-    released = 0;
-    index = 0;
-    while (index < held_events.size()) begin
-      if (held_ids[index] == id && held_events[index][7:2] != 6'd40) begin
-        schedule_event(held_events[index], cycle + 2 + released);
-        held_events.delete(index);
-        held_ids.delete(index);
-        held_kinds.delete(index);
-        released++;
-      end else begin
-        index++;
+      // one payload on every core of the cluster, then a second on its first core
+      hold_payload[id] = 1;
+      for (int payload = 0; payload <= cluster_size; payload++) send_payload(id);
+      wait_idle(40, 2000, "pick_backup fill");
+
+      // every core but the first ends its handler, the first keeps two
+      released = 0;
+      index = 0;
+      while (index < held_events.size()) begin
+        if (held_ids[index] == id && held_events[index][7:2] != 6'(base)) begin
+          schedule_event(held_events[index], cycle + 2 + released);
+          held_events.delete(index);
+          held_ids.delete(index);
+          held_kinds.delete(index);
+          released++;
+        end else begin
+          index++;
+        end
       end
-    end
-    if (released != 7) fail($sformatf("pick_backup: %0d payload handlers outside core 40, expected 7", released));
-    wait_idle(40, 2000, "pick_backup partial release");
+      if (released != cluster_size - 1) begin
+        fail($sformatf("pick_backup: %0d payload handlers outside core %0d, expected %0d", released, base, cluster_size - 1));
+      end
+      wait_idle(40, 2000, "pick_backup partial release");
 
-    send_payload(id);
-    send_payload(id);
-    wait_idle(40, 2000, "pick_backup pair");
-    first = find_dispatch(id, KIND_PAYLOAD, 9);
-    $display("pick_backup: back-to-back payloads with cluster 5 loaded 2 0 0 0 0 0 0 0 went to cores %0d and %0d",
-             dispatch_log[first].core, dispatch_log[first + 1].core);
-    if (dispatch_log[first].core != 41 || dispatch_log[first + 1].core != 42) begin
-      fail($sformatf("pick_backup: payloads went to cores %0d and %0d, expected 41 and 42",
-                     dispatch_log[first].core, dispatch_log[first + 1].core));
+      send_payload(id);
+      send_payload(id);
+      wait_idle(40, 2000, "pick_backup pair");
+      first = find_dispatch(id, KIND_PAYLOAD, cluster_size + 1);
+      $display("pick_backup: back-to-back payloads with cluster %0d loaded%s went to cores %0d and %0d",
+               cluster, loads, dispatch_log[first].core, dispatch_log[first + 1].core);
+      if (dispatch_log[first].core != base + 1 || dispatch_log[first + 1].core != base + 2) begin
+        fail($sformatf("pick_backup: payloads into cluster %0d went to cores %0d and %0d, expected %0d and %0d",
+                       cluster, dispatch_log[first].core, dispatch_log[first + 1].core, base + 1, base + 2));
+      end
+      void'(release_held(id, KIND_PAYLOAD, -1, 1, cycle + 2));
+      hold_payload.delete(id);
+      wait_idle(40, 2000, "pick_backup drain");
     end
-    release_everything(cycle + 2);
-    hold_header.delete();
-    hold_payload.delete();
-    wait_idle(40, 2000, "pick_backup drain");
-    for (int message = 0; message < 6; message++) send_completion(ids[message]);
+    for (int cluster = 0; cluster < 8; cluster++) send_completion(ids[cluster]);
     check_drained("pick_backup");
   endtask
 
@@ -2751,7 +2791,9 @@ module phs_tb;
     test_number = 0;
     test_done = 0;
     running = 0;
-    model = new(NUM_CORES);
+    num_cores = 0;
+    cluster_size = 0;
+    model = new();
     rst_n = 1'b0;
     apb_rst_n = 1'b0;
     in_valid = 1'b0;
