@@ -192,12 +192,12 @@ module phs_lookup
   assign ctx_rd_en = slot_next.valid;
   assign ctx_rd_addr = slot_next.set;
 
-  // Context writes: the sweep, then the update stage
+  // Context writes of the sweep or the update stage
   assign ctx_wr_en = sweeping ? 4'b1111 : writeback.way & {4{writeback.write}};
   assign ctx_wr_addr = sweeping ? sweep_set : writeback.set;
   assign ctx_wr_data = sweeping ? 64'b0 : writeback.word;
 
-  // Stage 1: match against the four updates that the read will miss
+  // Match against the four updates that the read misses
   slot_t   read_slot;
   update_t [2:1] delayed;
   logic [3:0] read_same_set;
@@ -229,7 +229,7 @@ module phs_lookup
     read_set_ok = set_hash(read_slot.id, seed) == read_slot.set;
   end
 
-  // Stage 2: way words registered
+  // Way words registered
   context_t [3:0] way_word;
   logic [3:0] compare_same_set;
   logic [3:0] compare_same_tag;
@@ -267,7 +267,7 @@ module phs_lookup
 
   assign release_set = compare_slot.set;
 
-  // Stage 3: forwarding sources, newest first
+  // Forwarding sources, newest first
   update_t [2:0] source;
   logic [2:0] source_same_set;
   logic [2:0] source_same_tag;

@@ -162,7 +162,7 @@ module phs_pending
     end
   end
 
-  // Reservations: two entries for each admitted descriptor not yet updated
+  // Two reserved entries per admitted descriptor
   logic [4:0] reserved;
   logic [4:0] reserved_next;
 

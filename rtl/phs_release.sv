@@ -55,7 +55,7 @@ module phs_release
     logic [2:0] cluster;
   } walk_t;
 
-  // Message vectors: release waiting or active, and request waiting for a fetch
+  // Payload releases waiting or active, requests waiting for a fetch
   logic [511:0] active;
   logic [511:0] overflow;
 
