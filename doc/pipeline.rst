@@ -338,6 +338,7 @@ timing.
 The tightest loop is the chained read of a payload release: macro read (218 ps in the
 Liberty, 240 ps with the derate), bank select, the compare with the tail and the write
 address, and the next address back to the eight banks. Synthesized together, the pending
-store and the release engine reach the last gate before the address pins in 624 ps. The
-pending store and the release engine are larger than the plan's estimate of 7,000 cells
-for both, mostly because of the three 512- and 1,024-bit flag vectors.
+store and the release engine reach the last gate before the address pins in 624 ps. Together
+the two units are well above the 7,000 cells that "Baltoro-PHS plan" (Implementation)
+estimates for them, mostly because of the 1,024-bit free map and the two 512-bit vectors
+of the release engine.
