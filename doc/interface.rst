@@ -357,7 +357,8 @@ context does not match, because the handler did run on that core.
 Cores
 ~~~~~
 
-There are ``NUM_CORES`` cores in eight clusters of ``NUM_CORES / 8`` cores each; core
+``NUM_CORES`` is a multiple of 8 from 32 to 64, fixed when the block is built and read
+from ``ID[7:0]``. There are ``NUM_CORES`` cores in eight clusters of ``NUM_CORES / 8`` cores each; core
 ``c`` is in cluster ``c / (NUM_CORES / 8)``. The load of a core is the number of handlers
 dispatched to it and not yet ended, six bits, saturating at 63 and at 0, each saturation
 counted in ``LOAD_ERR``. The load of a cluster is the sum of its cores' loads.
