@@ -1,4 +1,4 @@
-// Word formats and event records shared by the pipeline units
+// Word formats and event records of the pipeline units
 package phs_pkg;
 
   // Descriptor kinds
