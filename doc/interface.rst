@@ -385,7 +385,8 @@ Throughput and latency
 
 One event, descriptor or completion, enters the pipeline per cycle. Completion events
 take precedence over descriptors, and a descriptor that has waited ``THRESH.age`` cycles
-takes the next slot. Replays of held descriptors take no input slot. A payload whose
+takes the next slot. The context fetch of a release request that found the request queue
+full ranks after completion events and before descriptors. Replays of held descriptors take no input slot. A payload whose
 header is done, with an idle core and no other traffic, shows ``dsp_valid`` seven cycles
 after the edge at which it was accepted.
 
@@ -395,6 +396,8 @@ the pending store is full. After ``dsp_ready`` falls, at most ten more descripto
 accepted: eight for the dispatch credits and two in the input register. The pending
 store has 1,023 entries (entry 0 is never used). A message with held payloads also keeps
 one entry as the tail of its list until its completion is written into it.
+Admission counts the free entries that a pool of 16 holds ready, so ``in_ready`` can also
+fall for a few cycles while the pool refills and the store still has free entries.
 ``cmp_ready`` never depends on the dispatch side or on the pending store.
 
 Registers
@@ -422,7 +425,8 @@ effect.
      - ``STATUS``
      - RO
      - [0] ready (the initialization sweep has ended), [1] idle (no event in the
-       pipeline, nothing held, no release waiting, dispatch queue empty), [2] enable,
+       pipeline, no descriptor held, no release waiting, dispatch queue empty; the tail
+       entry that a list keeps after its release does not count), [2] enable,
        [25:16] number of valid contexts
    * - 0x008
      - ``THRESH``
@@ -452,7 +456,9 @@ effect.
    * - 0x048
      - ``HELD``
      - RO
-     - descriptors held in the pending store
+     - descriptors held in the pending store. A payload that arrives while the last
+       replays of its list are still under way is held behind them, so this count depends
+       on timing; ``REPLAY`` equals it once the block is idle
    * - 0x04C
      - ``REPLAY``
      - RO

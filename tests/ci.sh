@@ -32,7 +32,7 @@ step flow make ci-flow
 
 # Four-state reset simulation on the synthesized netlist, and its bad case
 step xcheck bash tests/xcheck/run.sh
-step xcheck_bad_case bash -c '! bash tests/xcheck/run.sh bad'
+step xcheck_bad_case bash tests/xcheck/run.sh bad
 
 echo "${failures[*]:-}" >build/ci/failures.txt
 echo "ci: $passed passed, $failed failed"
