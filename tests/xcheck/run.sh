@@ -1,14 +1,6 @@
 #!/usr/bin/env bash
-# Four-state reset check in Icarus: xcheck_tb on the synthesized netlist, or with 'bad' on
-# the bad case in tests/cases, which must fail
-#
-# The RTL itself is not simulated, because Icarus 13 cannot elaborate it. It aborts on a
-# member select of an element of an unpacked array of packed structs inside a generate
-# loop (rtl/phs_lookup.sv line 294, source[index].way, and rtl/phs_release.sv line 241,
-# queue[(index + 1) % DEPTH].handle), and it refuses a loop-variable bit select of a packed
-# struct member or of a two-dimensional packed array in always_comb (rtl/phs_ctx_update.sv
-# line 165, writeback.way[index], and rtl/phs_bit_map.sv line 43, set_group[port][group]).
-# The synthesized netlist is the same design in four-state cells, so it is simulated instead.
+# Four-state reset check in Icarus: xcheck_tb on the RTL and on the synthesized netlist,
+# or with 'bad' on the bad case in tests/cases, which must be caught
 set -uo pipefail
 cd "$(dirname "$0")/../.."
 
@@ -73,6 +65,26 @@ if [ "$mode" = "bad" ]; then
     fi
     finish
 fi
+
+# RTL, with the kit's clock-gate model and our macro models
+rtl_files=$(python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
+[ -n "$rtl_files" ] || missing "the RTL files of design.json"
+if ! iverilog -g2012 -o "$out/rtl.vvp" -s xcheck_tb tests/xcheck/xcheck_tb.sv \
+        models/fakeregfile_128x64.v models/fakeram7_64x256.v \
+        "$cells"/asap7sc7p5t_SEQ_RVT_TT_220101.v $rtl_files >"$out/rtl_compile.log" 2>&1; then
+    echo "FAIL  RTL does not compile, see $out/rtl_compile.log"
+    failed=$((failed + 1))
+    finish
+fi
+for order in together apart; do
+    plusargs=()
+    [ "$order" = "apart" ] && plusargs=(+apart)
+    if simulate "rtl_$order" "$out/rtl.vvp" "${plusargs[@]}"; then
+        passed=$((passed + 1))
+    else
+        failed=$((failed + 1))
+    fi
+done
 
 [ -f "$netlist" ] || missing "$netlist"
 

@@ -243,8 +243,10 @@ module xcheck_tb;
     apart = $test$plusargs("apart");
     release_order = apart ? "apart" : "together";
 
-    // both resets from time 0; checks start once three apb_clk edges have passed
-    repeat (3) @(posedge apb_clk);
+    // Both resets from time 0. A reset held low from time 0 has no falling edge, so the
+    // synchronizer clears at the first clock edge and the retimed reset acts two edges
+    // later; checks start at the fifth apb_clk edge, once every flop has been reset.
+    repeat (5) @(posedge apb_clk);
     @(negedge clk);
     checking = 1;
     repeat (20) @(posedge clk);
