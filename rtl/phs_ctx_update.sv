@@ -507,6 +507,13 @@ module phs_ctx_update
     end
   end
 
+  // The outstanding count never wraps
+  always_ff @(posedge clk) begin
+    if (!rst && (payload_hold || payload_dispatch)) begin
+      assert (flags.count_plus != 13'd0);
+    end
+  end
+
   assign held_empty = held_count == 11'd0;
   assign busy = slot.valid || writeback.write || ent_valid || count_held || count_replay || context_allocated || context_freed;
 
