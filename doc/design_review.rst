@@ -10,9 +10,12 @@ fixes stand in "Baltoro-PHS plan" and "Baltoro-PHS interface". A second review o
 fixed plan found the cases S1 to S6, which were fixed in the same way. A later change of
 the architecture gets the same review.
 
-A test named by a plusarg (``+test=...``) is a run of the top-level testbench. The message
+A case named ``+test=name`` is a case of the top-level testbench. The bench groups its
+cases into twelve runs, and a run passes only if each of its cases passes. The message
 model and the pipeline model are described in "Protocol models". A finding stays open
-until every test that covers it has passed.
+until every test that covers it has passed. "Passed" below means that the case passed in
+the bench run of the RTL at commit 49193f2 (``signoff run --only lock,design,bench``, all
+twelve runs passing, ``NUM_CORES`` 48) and that the models named passed in ``make model``.
 
 First review
 ------------
@@ -36,7 +39,7 @@ First review
      - A replay enters after the update stage in a cycle whose event does not dispatch,
        and no release takes an input slot per packet.
      - ``+test=workload``, ``+test=long_message``
-     - open
+     - passed
    * - R2
      - Header-done found an empty list, P1 was dispatched, and C arrived with the count at
        1 and was held. P1's handler-done took the count to 0, but only a header-done raised
@@ -46,7 +49,7 @@ First review
        is not zero, and the handler-done that zeroes the count with a completion held
        raises a completion release.
      - ``+test=r2_order``, message model
-     - open
+     - passed
    * - R3
      - With a list of one payload ending in a sentinel, the release engine read the
        sentinel in the cycle after the payload, while a new payload of the same message
@@ -57,7 +60,7 @@ First review
        update stage, and never reads past the tail it knows. Only the update stage
        decides that a list is empty.
      - Pipeline model, ``+test=r3_append_race``
-     - open
+     - passed
    * - R4
      - The count had 6 bits and the context word no spare bit. A message at line rate
        with 200 ns payload handlers has 200 / 1.2 x 0.469 = 78 handlers outstanding, so the
@@ -67,7 +70,7 @@ First review
        for a 13-bit count (5,056 at most).
      - ``+test=r4_deep_count`` with more than 63 payloads outstanding, and an assertion
        that the count never wraps
-     - open
+     - passed
    * - R5
      - Select A of an event runs in the cycle in which Select B picks for the event before
        it and passed on only the least-loaded core of each cluster. Two headers after reset
@@ -76,7 +79,7 @@ First review
      - Select A passes the best and second-best core and the load sum of each cluster, and
        Select B adds the previous pick before the spill test and the cluster compare.
      - ``+test=r5_back_to_back``
-     - open
+     - passed
    * - R6
      - With toggle handshakes, an APB reset after an odd number of handler-table writes
        looked like a new request and wrote zeros into entry 0. A ``clk`` reset alone
@@ -87,7 +90,7 @@ First review
        while the other side is in reset.
      - ``+test=r6_apb_reset``, ``+test=r6_core_reset``, each in mid-traffic with an
        access in flight and an access in the first cycle after the reset
-     - open
+     - passed
    * - R7
      - With 300 contexts valid under one seed, an APB reset sent the default seed again,
        so later packets of those messages hashed to other sets and were discarded.
@@ -96,7 +99,7 @@ First review
        the ``clk`` side when it is applied.
      - ``+test=r7_seed``, writing the seed while enabled, while contexts are valid and
        after draining
-     - open
+     - passed
    * - R8
      - With ``dsp_ready`` registered, the output acted on the previous cycle's ready. Ready
        high for two cycles delivered A twice and dropped B, and a synchronously reset ready
@@ -107,7 +110,7 @@ First review
        the asynchronous reset output.
      - ``+test=r8_random_ready`` (each dispatch counted exactly once),
        ``+test=r8_reset_offer``
-     - open
+     - passed
    * - R9
      - The south arm is about 72 by 71 um. Eight upright pending macros in mirrored pairs
        need about 83 um with halos and 94 um with hold-buffer channels, and two rows do not
@@ -117,7 +120,7 @@ First review
        with the inner-corner logic west of it.
      - Floorplan rule check on the placed design (positions, orientation, halos) and the
        global-route congestion at both ends of the row
-     - open
+     - placement check passed; routing open
    * - R10
      - The single-port handler table samples one event's address at edge 4 and the next
        one's at edge 5, so an entry registered at edge 6 belonged to the next event, and a
@@ -125,7 +128,7 @@ First review
      - Medium
      - The entry is registered at edge 5 and carried forward with its event.
      - ``+test=r10_handler_entry``
-     - open
+     - passed
 
 Second review
 -------------
@@ -149,7 +152,7 @@ Second review
      - A completion is also held while the header is not done, and the header-done
        releases it when the count is zero.
      - ``+test=s1_no_payload``, message model
-     - open
+     - passed
    * - S2
      - The selector decided the preferred cluster after the context write-back. Storing it
        would have needed a second write port, and the late write could overwrite the list
@@ -158,7 +161,7 @@ Second review
      - The header-done sets the preferred cluster from the cluster of its event's core.
        No payload needs it earlier, because payloads are held until the header is done.
      - ``+test=s2_cluster``
-     - open
+     - passed
    * - S3
      - A core-free could be read as following a done event or as replacing it. Under the
        first reading a core lost two load units for one handler, and under the second the
@@ -169,7 +172,7 @@ Second review
        event slot. It follows only the rare keep events, so a path that would spare it the
        slot was not adopted.
      - ``+test=s3_keep``
-     - open
+     - passed
    * - S4
      - A three-packet message raises two release requests, so one input slot per request
        made its six slots eight and cut the rate to 320 Gb/s.
@@ -178,7 +181,7 @@ Second review
        and an input slot only when the FIFO overflows.
      - ``+test=workload`` (sustained three-packet messages), ``+test=s4_overflow``,
        pipeline model
-     - open
+     - passed
    * - S5
      - Handlers that were running across an ``rst_n`` alone returned events whose handle
        and message ID matched contexts allocated after the reset, and changed the state of
@@ -187,7 +190,7 @@ Second review
      - Enable is 0 after reset, completion events are discarded while the block is
        disabled, and software sets enable only after the earlier handlers have drained.
      - ``+test=s5_reset_drain``
-     - open
+     - passed
    * - S6
      - The asynchronous assertion of the reset synchronizer output reached the
        synchronously reset flops at different edges. A handler-table write enable could
@@ -198,4 +201,4 @@ Second review
        valid outputs.
      - ``+test=s6_reset_write``, setup and hold of the reset paths in the ``func``
        timing run
-     - open
+     - bench case passed; reset-path hold open until the clock tree
