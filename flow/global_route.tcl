@@ -1,0 +1,39 @@
+# Global route on M2 to M7, repair on the routed estimate, antenna check
+source flow/corners.tcl
+read_db build/flow/4_1_cts.odb
+dont_use_cells
+set flow_scan_free 1
+set ::clock_tree_built 1
+read_sdc sdc/baltoro_phs_func.sdc
+wire_parasitics
+
+# M8 and M9 belong to the grid, so no signal is routed above M7
+set_global_routing_layer_adjustment $min_routing_layer-$max_signal_layer $route_layer_adjustment
+file mkdir build/flow/reports
+global_route -congestion_iterations 100 -congestion_report_file build/flow/reports/congestion.rpt -verbose
+
+estimate_parasitics -global_routing
+timing_summary routed_estimate
+
+# Repair on the global route's parasitics; the changed nets are routed again incrementally
+global_route -start_incremental
+repair_design -slew_margin 10 -cap_margin 10
+repair_timing -setup -setup_margin 5
+repair_timing -hold -hold_margin 10
+global_connect
+detailed_placement
+check_placement -verbose
+global_route -end_incremental -congestion_report_file build/flow/reports/congestion_repaired.rpt
+
+estimate_parasitics -global_routing
+timing_summary repaired
+
+# The kit's technology LEF has no antenna rules and the kit no diode cell, so the check is kept as the gate
+set violations [check_antennas -report_file build/flow/reports/antenna.txt]
+puts "route: antenna check found $violations violating nets"
+if {$violations != 0} {
+    error "antenna violations, see build/flow/reports/antenna.txt"
+}
+
+write_db build/flow/5_1_global_route.odb
+write_verilog build/flow/5_1_global_route.v
