@@ -8,6 +8,13 @@ out=build/scan
 mkdir -p "$out"
 start=$SECONDS
 
+# Icarus shows unknown values but takes about 9 minutes, so Verilator is the default
+simulator=${SCAN_SIMULATOR:-verilator}
+case $simulator in
+    verilator | iverilog) ;;
+    *) echo "scan: SCAN_SIMULATOR must be verilator or iverilog"; exit 1 ;;
+esac
+
 lib=${FLOW_HOME:-/opt/orfs/flow}/platforms/asap7/lib/NLDM
 libs=()
 for vt in LVT RVT SLVT; do
@@ -26,7 +33,7 @@ need() {
             missing=1
         fi
     done
-    for tool in yosys verilator python3; do
+    for tool in yosys python3 $simulator; do
         if ! command -v $tool >/dev/null; then
             echo "scan: missing tool $tool"
             missing=1
@@ -64,27 +71,41 @@ simulate() {
     }
 
     # Tap cells and other pinless masters get empty modules
-    if [ ! -x $work/scan_sim ]; then
-        awk '/^ [A-Za-z0-9_]+ [^ ]+ \(\);$/ {print $1}' "$netlist" | sort -u |
-            awk '{print "module " $1 "; endmodule"}' >$work/physical.v
-        verilator --binary --timing -j 4 -MAKEFLAGS "OPT_FAST=-O0 OPT_SLOW=-O0" \
-            -Wno-fatal -Wno-lint -Wno-style -Wno-MULTIDRIVEN --timescale 1ns/1ps --top-module scan_tb \
-            -Mdir $work/obj -o scan_sim \
-            $out/cells.v tests/scan/icg.v $work/physical.v "${models[@]}" "$netlist" tests/scan/scan_tb.sv \
-            >$work/verilator.log 2>&1 || {
-            echo "scan: Verilator failed on $netlist, see $work/verilator.log"
-            return 1
-        }
-        mv $work/obj/scan_sim $work/scan_sim
-        rm -rf $work/obj
+    awk '/^ [A-Za-z0-9_]+ [^ ]+ \(\);$/ {print $1}' "$netlist" | sort -u |
+        awk '{print "module " $1 "; endmodule"}' >$work/physical.v
+    local files=($out/cells.v tests/scan/icg.v $work/physical.v "${models[@]}" "$netlist" tests/scan/scan_tb.sv)
+
+    local run
+    if [ $simulator = iverilog ]; then
+        if [ ! -f $work/scan.vvp ]; then
+            iverilog -g2012 -s scan_tb -o $work/scan.vvp "${files[@]}" >$work/iverilog.log 2>&1 || {
+                echo "scan: Icarus failed on $netlist, see $work/iverilog.log"
+                return 1
+            }
+        fi
+        run=(vvp -n $work/scan.vvp)
+    else
+        # The C++ is built at -O0: at -Os the build took 77 s against 12, for a run of under a second
+        if [ ! -x $work/scan_sim ]; then
+            verilator --binary --timing -j 4 -MAKEFLAGS "OPT_FAST=-O0 OPT_SLOW=-O0" \
+                -Wno-fatal -Wno-lint -Wno-style -Wno-MULTIDRIVEN --timescale 1ns/1ps --top-module scan_tb \
+                -Mdir $work/obj -o scan_sim "${files[@]}" >$work/verilator.log 2>&1 || {
+                echo "scan: Verilator failed on $netlist, see $work/verilator.log"
+                return 1
+            }
+            mv $work/obj/scan_sim $work/scan_sim
+            rm -rf $work/obj
+        fi
+        run=($work/scan_sim)
     fi
 
-    $work/scan_sim $(cat $work/chains.args) >$work/sim.log 2>&1
+    local log=$work/$(basename "$chains" .txt).log
+    "${run[@]}" $(cat $work/chains.args) >$log 2>&1
     local status=$?
-    grep -E "^(chain|scan:) " $work/sim.log
+    grep -E "^(chain|scan:) " $log
     local count
     count=$(sed -n 's/^+chains=//p' $work/chains.args)
-    [ $status -eq 0 ] && grep -qx "scan: $count passed, 0 failed" $work/sim.log
+    [ $status -eq 0 ] && grep -qx "scan: $count passed, 0 failed" $log
 }
 
 # Bad inputs must fail on the chains they break and on no other
