@@ -8,7 +8,7 @@ CONFIG := signoff/baltoro_phs.toml
 
 -include flow/flow.mk
 
-.PHONY: help test ci model bench mutants xcheck signoff
+.PHONY: help test ci model bench mutants xcheck scan-sim signoff
 
 help:
 	@echo "make test      what CI runs: lock, design, bench, mutants, the flow through global placement, early sign-off, own checks"
@@ -30,6 +30,9 @@ mutants:
 
 xcheck: build/flow/1_synth.v
 	bash tests/xcheck/run.sh
+
+scan-sim: build/flow/3_3_place.v
+	bash tests/scan/run.sh build/flow/3_3_place.v build/flow/scan_chains.txt
 
 signoff:
 	signoff run $(CONFIG)

@@ -589,7 +589,12 @@ while the logic behind it is in reset.
 Scan
 ----
 
-In scan shift, ``test_mode`` and ``scan_en`` are 1 and both clock ports carry the shift
-clock. There are eight chains, ``scan_in[i]`` to ``scan_out[i]``, each within one clock
-domain. In functional use ``test_mode`` and ``scan_en`` are held at 0 and ``scan_in`` is
-ignored.
+In scan shift, ``test_mode`` and ``scan_en`` are 1, ``rst_n`` and ``apb_rst_n`` are held
+at 1 and both clock ports carry the shift clock. There are eight chains, ``scan_in[i]`` to
+``scan_out[i]``, each within one clock domain: chains 0 to 6 hold the ``clk`` flops and
+chain 7 the ``apb_clk`` flops, and the two reset synchronizers are left out. Each scan flop
+passes its inverted output to the next, so a bit comes out of a chain of n flops after n
+shift edges, inverted n times. ``scan_out[i]`` is the last stage ANDed with ``test_mode``,
+so it is 0 in functional use, where ``test_mode`` and ``scan_en`` are held at 0 and
+``scan_in`` is ignored. The chain lengths follow from placement and are listed with the
+netlist.

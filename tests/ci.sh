@@ -34,6 +34,10 @@ step flow make ci-flow
 step xcheck bash tests/xcheck/run.sh
 step xcheck_bad_case bash tests/xcheck/run.sh bad
 
+# Scan shift simulation through every chain of the placed netlist, and its bad cases
+step scan bash tests/scan/run.sh build/flow/3_3_place.v build/flow/scan_chains.txt
+step scan_bad_case bash tests/scan/run.sh --expect-fail-case
+
 echo "${failures[*]:-}" >build/ci/failures.txt
 echo "ci: $passed passed, $failed failed"
 [ "$failed" -eq 0 ]
