@@ -33,6 +33,14 @@ $(STAMP)/%.sha256: % FORCE
 	@mkdir -p $(@D)
 	@sha256sum $< > $@.new; if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 
+# Settings that a stage reads, picked by name from its script and the scripts it sources, as a stamp
+# of their own; a change to another stage's setting leaves the stage alone
+settings = $(STAMP)/settings/$(1).txt
+$(STAMP)/settings/%.txt: flow/settings.tcl flow/settings_used.py FORCE
+	@test -d build || mkdir -p "$$(readlink build)"
+	@mkdir -p $(@D)
+	@python3 flow/settings_used.py flow/settings.tcl flow/$*.tcl > $@.new; if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+
 # Synthesis parameters from the make command line, as a stamp of their own
 $(STAMP)/synth_parameters.txt: FORCE
 	@test -d build || mkdir -p "$$(readlink build)"
@@ -43,8 +51,8 @@ $(STAMP)/synth_parameters.txt: FORCE
 	cts global-route detail-route eco fill final gds flow-all ci-flow flow-clean checks checks-final check-fails flow-signoff
 
 # Every OpenROAD stage reads the settings and the libraries
-OPENROAD_COMMON := flow/libs.tcl flow/settings.tcl
-ROUTED_COMMON := $(OPENROAD_COMMON) flow/corners.tcl sdc/baltoro_phs_func.sdc
+OPENROAD_COMMON := flow/libs.tcl
+ROUTED_COMMON := flow/corners.tcl sdc/baltoro_phs_func.sdc
 
 lib: $(FLOW)/lib/removed.txt
 $(FLOW)/lib/removed.txt: $(call inputs,flow/cell_list.py)
@@ -52,8 +60,8 @@ $(FLOW)/lib/removed.txt: $(call inputs,flow/cell_list.py)
 	@grep -c . $(FLOW)/lib/removed.txt | sed 's/^/cells removed: /'
 
 synth: $(FLOW)/1_synth.v
-$(FLOW)/1_synth.v: $(call inputs,$(FLOW)/lib/removed.txt flow/synth.tcl flow/settings.tcl $(RTL_FILES) design.json) \
-		$(STAMP)/synth_parameters.txt
+$(FLOW)/1_synth.v: $(call inputs,$(FLOW)/lib/removed.txt flow/synth.tcl $(RTL_FILES) design.json) \
+		$(call settings,synth) $(STAMP)/synth_parameters.txt
 	@test -n "$(RTL_FILES)" || { echo "synth: design.json lists no RTL files"; exit 1; }
 	$(call stage,1_synth,RTL_FILES="$(RTL_FILES)" NUM_CORES="$(NUM_CORES)" SYNTH_HIERARCHY=0 yosys -c flow/synth.tcl)
 	@grep -E "^ +[0-9]+ .*cells$$" $(FLOW)/synth_stat.txt | head -1
@@ -65,39 +73,39 @@ synth-units: $(FLOW)/lib/removed.txt
 	@awk '/^=== /{unit=$$2} /^ +[0-9]+ .*cells$$/{print unit, $$1}' $(FLOW)/synth_units.txt
 
 floorplan: $(FLOW)/2_1_floorplan.odb
-$(FLOW)/2_1_floorplan.odb: $(call inputs,$(FLOW)/1_synth.v flow/floorplan.tcl $(OPENROAD_COMMON))
+$(FLOW)/2_1_floorplan.odb: $(call inputs,$(FLOW)/1_synth.v flow/floorplan.tcl $(OPENROAD_COMMON)) $(call settings,floorplan)
 	$(call stage,2_1_floorplan,$(OPENROAD_RUN) flow/floorplan.tcl)
 	@grep -E "^(outline|macros):" $(FLOW_LOG)/2_1_floorplan.log
 
 pdn: $(FLOW)/2_2_pdn.odb
-$(FLOW)/2_2_pdn.odb: $(call inputs,$(FLOW)/2_1_floorplan.odb flow/pdn.tcl $(OPENROAD_COMMON))
+$(FLOW)/2_2_pdn.odb: $(call inputs,$(FLOW)/2_1_floorplan.odb flow/pdn.tcl $(OPENROAD_COMMON)) $(call settings,pdn)
 	$(call stage,2_2_pdn,$(OPENROAD_RUN) flow/pdn.tcl)
 
 taps: $(FLOW)/2_3_taps.odb
-$(FLOW)/2_3_taps.odb: $(call inputs,$(FLOW)/2_2_pdn.odb flow/taps.tcl $(OPENROAD_COMMON))
+$(FLOW)/2_3_taps.odb: $(call inputs,$(FLOW)/2_2_pdn.odb flow/taps.tcl $(OPENROAD_COMMON)) $(call settings,taps)
 	$(call stage,2_3_taps,$(OPENROAD_RUN) flow/taps.tcl)
 
 scan-swap: $(FLOW)/2_4_scan_swap.odb
-$(FLOW)/2_4_scan_swap.odb: $(call inputs,$(FLOW)/2_3_taps.odb flow/scan_swap.tcl $(OPENROAD_COMMON))
+$(FLOW)/2_4_scan_swap.odb: $(call inputs,$(FLOW)/2_3_taps.odb flow/scan_swap.tcl $(OPENROAD_COMMON)) $(call settings,scan_swap)
 	$(call stage,2_4_scan_swap,$(OPENROAD_RUN) flow/scan_swap.tcl)
 	@grep "^scan:" $(FLOW_LOG)/2_4_scan_swap.log
 
 global-place: $(FLOW)/3_1_global_place.odb
-$(FLOW)/3_1_global_place.odb: $(call inputs,$(FLOW)/2_4_scan_swap.odb flow/global_place.tcl sdc/baltoro_phs_func.sdc $(OPENROAD_COMMON))
+$(FLOW)/3_1_global_place.odb: $(call inputs,$(FLOW)/2_4_scan_swap.odb flow/global_place.tcl sdc/baltoro_phs_func.sdc $(OPENROAD_COMMON)) $(call settings,global_place)
 	$(call stage,3_1_global_place,$(OPENROAD_RUN) flow/global_place.tcl)
 
 scan-stitch: $(FLOW)/3_2_scan_stitch.odb
-$(FLOW)/3_2_scan_stitch.odb: $(call inputs,$(FLOW)/3_1_global_place.odb flow/scan_stitch.tcl $(OPENROAD_COMMON))
+$(FLOW)/3_2_scan_stitch.odb: $(call inputs,$(FLOW)/3_1_global_place.odb flow/scan_stitch.tcl $(OPENROAD_COMMON)) $(call settings,scan_stitch)
 	$(call stage,3_2_scan_stitch,$(OPENROAD_RUN) flow/scan_stitch.tcl)
 	@grep "^scan:" $(FLOW_LOG)/3_2_scan_stitch.log
 
 place: $(FLOW)/3_3_place.odb
-$(FLOW)/3_3_place.odb: $(call inputs,$(FLOW)/3_2_scan_stitch.odb flow/place.tcl sdc/baltoro_phs_func.sdc $(OPENROAD_COMMON))
+$(FLOW)/3_3_place.odb: $(call inputs,$(FLOW)/3_2_scan_stitch.odb flow/place.tcl sdc/baltoro_phs_func.sdc $(OPENROAD_COMMON)) $(call settings,place)
 	$(call stage,3_3_place,$(OPENROAD_RUN) flow/place.tcl)
 
 place-report: $(FLOW)/reports/place_report.done
 $(FLOW)/reports/place_report.done: $(call inputs,$(FLOW)/3_3_place.odb flow/place_report.tcl \
-		sdc/baltoro_phs_func.sdc sdc/baltoro_phs_shift.sdc $(OPENROAD_COMMON))
+		sdc/baltoro_phs_func.sdc sdc/baltoro_phs_shift.sdc $(OPENROAD_COMMON)) $(call settings,place_report)
 	$(call stage,3_4_report_func,FLOW_MODE=func $(OPENROAD_RUN) flow/place_report.tcl)
 	$(call stage,3_4_report_shift,FLOW_MODE=shift $(OPENROAD_RUN) flow/place_report.tcl)
 	@grep -hE "^(wns|tns|worst|placed design)" $(FLOW_LOG)/3_4_report_func.log $(FLOW_LOG)/3_4_report_shift.log
@@ -105,33 +113,34 @@ $(FLOW)/reports/place_report.done: $(call inputs,$(FLOW)/3_3_place.odb flow/plac
 
 # Clock tree, then setup and hold repair at SS and FF
 cts: $(FLOW)/4_1_cts.odb
-$(FLOW)/4_1_cts.odb: $(call inputs,$(FLOW)/3_3_place.odb flow/cts.tcl $(ROUTED_COMMON))
+$(FLOW)/4_1_cts.odb: $(call inputs,$(FLOW)/3_3_place.odb flow/cts.tcl $(ROUTED_COMMON)) $(call settings,cts)
 	$(call stage,4_1_cts,$(OPENROAD_RUN) flow/cts.tcl)
 	@grep -E "^(clock|repair|timing):" $(FLOW_LOG)/4_1_cts.log || true
 
 global-route: $(FLOW)/5_1_global_route.odb
-$(FLOW)/5_1_global_route.odb: $(call inputs,$(FLOW)/4_1_cts.odb flow/global_route.tcl $(ROUTED_COMMON))
+$(FLOW)/5_1_global_route.odb: $(call inputs,$(FLOW)/4_1_cts.odb flow/global_route.tcl $(ROUTED_COMMON)) $(call settings,global_route)
 	$(call stage,5_1_global_route,$(OPENROAD_RUN) flow/global_route.tcl)
 	@grep -E "^(route|repair|timing):" $(FLOW_LOG)/5_1_global_route.log || true
 
 detail-route: $(FLOW)/5_2_detail_route.odb
-$(FLOW)/5_2_detail_route.odb: $(call inputs,$(FLOW)/5_1_global_route.odb flow/detail_route.tcl $(OPENROAD_COMMON))
+$(FLOW)/5_2_detail_route.odb: $(call inputs,$(FLOW)/5_1_global_route.odb flow/detail_route.tcl $(OPENROAD_COMMON)) $(call settings,detail_route)
 	$(call stage,5_2_detail_route,$(OPENROAD_RUN) flow/detail_route.tcl)
 	@grep -E "^route:" $(FLOW_LOG)/5_2_detail_route.log || true
 
 # Last repairs on the routed database
 eco: $(FLOW)/5_3_eco.odb
-$(FLOW)/5_3_eco.odb: $(call inputs,$(FLOW)/5_2_detail_route.odb flow/eco.tcl $(ROUTED_COMMON))
+$(FLOW)/5_3_eco.odb: $(call inputs,$(FLOW)/5_2_detail_route.odb flow/extract.tcl flow/eco.tcl $(ROUTED_COMMON)) $(call settings,eco)
+	$(call stage,5_3_extract,$(OPENROAD_RUN) flow/extract.tcl)
 	$(call stage,5_3_eco,$(OPENROAD_RUN) flow/eco.tcl)
 	@grep -E "^(eco|timing):" $(FLOW_LOG)/5_3_eco.log || true
 
 fill: $(FLOW)/5_4_fill.odb
-$(FLOW)/5_4_fill.odb: $(call inputs,$(FLOW)/5_3_eco.odb flow/fill.tcl $(OPENROAD_COMMON))
+$(FLOW)/5_4_fill.odb: $(call inputs,$(FLOW)/5_3_eco.odb flow/fill.tcl $(OPENROAD_COMMON)) $(call settings,fill)
 	$(call stage,5_4_fill,$(OPENROAD_RUN) flow/fill.tcl)
 
 # Final database, DEF and netlist, with extracted timing at SS and FF and the grid's own drop
 final: $(FLOW)/6_final.odb
-$(FLOW)/6_final.odb: $(call inputs,$(FLOW)/5_4_fill.odb flow/final.tcl $(ROUTED_COMMON) sdc/baltoro_phs_shift.sdc)
+$(FLOW)/6_final.odb: $(call inputs,$(FLOW)/5_4_fill.odb flow/final.tcl $(ROUTED_COMMON)) $(call settings,final)
 	$(call stage,6_1_final,$(OPENROAD_RUN) flow/final.tcl)
 	@grep -E "^(final|timing):|IR drop" $(FLOW_LOG)/6_1_final.log || true
 
