@@ -181,7 +181,7 @@ flow-signoff:
 	rm -rf $(FLOW)
 	$(MAKE) gds
 	@status=0; \
-	signoff run signoff/baltoro_phs.toml --out build/signoff_full || status=1; \
+	signoff run signoff/baltoro_phs.toml -j $(FLOW_THREADS) --out build/signoff_full || status=1; \
 	$(MAKE) checks-final check-fails || status=1; \
 	exit $$status
 

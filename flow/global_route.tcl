@@ -15,10 +15,11 @@ global_route -congestion_iterations 100 -congestion_report_file build/flow/repor
 estimate_parasitics -global_routing
 timing_summary routed_estimate
 
-# Repair on the global route's parasitics; the changed nets are routed again incrementally
+# Repair on the global route's parasitics; the changed nets are routed again incrementally.
+# Extraction of the routed database read setup 47 ps worse than this estimate, so setup keeps 40 ps here.
 global_route -start_incremental
 repair_design -slew_margin 10 -cap_margin 10
-repair_timing -setup -setup_margin 5
+repair_timing -setup -setup_margin 40
 repair_timing -hold -hold_margin 10
 global_connect
 detailed_placement

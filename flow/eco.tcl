@@ -1,0 +1,61 @@
+# Last repairs on the routed database, timed on extracted parasitics; a database that meets timing passes unchanged
+source flow/corners.tcl
+read_db build/flow/5_2_detail_route.odb
+dont_use_cells
+set flow_scan_free 1
+set ::clock_tree_built 1
+read_sdc sdc/baltoro_phs_func.sdc
+wire_parasitics
+
+read_spef -corner ss build/flow/5_2_detail_route.spef
+read_spef -corner ff build/flow/5_2_detail_route.spef
+timing_summary routed
+
+# Sign-off extracts afresh and times one corner at a time, so hold keeps a few picoseconds here
+set hold_margin 5
+set setup [sta::time_sta_ui [sta::worst_slack_cmd max]]
+set hold [sta::time_sta_ui [sta::worst_slack_cmd min]]
+if {$setup >= 0 && $hold >= $hold_margin} {
+    puts "eco: setup $setup ps and hold $hold ps met on the routed database, nothing repaired"
+} else {
+    # Pins and places of every net, to find the nets whose wiring the repair invalidates
+    proc net_shapes {} {
+        set found {}
+        foreach net [[ord::get_db_block] getNets] {
+            if {[$net getSigType] in {POWER GROUND}} continue
+            set pins {}
+            foreach iterm [$net getITerms] {
+                set inst [$iterm getInst]
+                lappend pins [$inst getName]/[[$iterm getMTerm] getName]/[[$inst getMaster] getName]/[$inst getLocation]/[$inst getOrient]
+            }
+            dict set found [$net getName] [lsort $pins]
+        }
+        return $found
+    }
+    set before [net_shapes]
+
+    global_route -start_incremental
+    repair_design -slew_margin 5 -cap_margin 5
+    repair_timing -setup -setup_margin 0
+    repair_timing -hold -hold_margin $hold_margin
+    global_connect
+    detailed_placement
+    check_placement -verbose
+
+    set rerouted 0
+    dict for {name pins} [net_shapes] {
+        if {![dict exists $before $name] || [dict get $before $name] ne $pins} {
+            set net [[ord::get_db_block] findNet $name]
+            if {[$net getWire] ne "NULL"} {
+                odb::dbWire_destroy [$net getWire]
+            }
+            incr rerouted
+        }
+    }
+    global_route -end_incremental
+    detailed_route -output_drc build/flow/reports/eco_drc.rpt -droute_end_iter 64 -verbose 1
+    puts "eco: setup $setup ps, hold $hold ps before the repair; $rerouted nets routed again"
+}
+
+write_db build/flow/5_3_eco.odb
+write_verilog build/flow/5_3_eco.v
