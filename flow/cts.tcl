@@ -2,6 +2,8 @@
 source flow/corners.tcl
 read_db build/flow/3_3_place.odb
 dont_use_cells
+# Hold buffers serve hold repair only: as wire or slew buffers each one costs about 50 ps of setup
+set_dont_use [get_lib_cells */HB*]
 set flow_scan_free 1
 read_sdc sdc/baltoro_phs_func.sdc
 wire_parasitics
@@ -107,6 +109,7 @@ repair_design -slew_margin 10 -cap_margin 10
 estimate_parasitics -placement
 repair_timing -setup -setup_margin 10
 report_checks -path_delay min -group_path_count 20000 -format end -slack_max 0 -digits 1 > build/flow/reports/cts_hold_misses.txt
+unset_dont_use [get_lib_cells */HB*]
 repair_timing -hold -hold_margin 10
 global_connect
 

@@ -2,6 +2,8 @@
 source flow/corners.tcl
 read_db build/flow/5_2_detail_route.odb
 dont_use_cells
+# Hold buffers serve hold repair only: as wire or slew buffers each one costs about 50 ps of setup
+set_dont_use [get_lib_cells */HB*]
 set flow_scan_free 1
 set ::clock_tree_built 1
 read_sdc sdc/baltoro_phs_func.sdc
@@ -11,6 +13,8 @@ read_spef -corner ss build/flow/5_2_detail_route.spef
 read_spef -corner ff build/flow/5_2_detail_route.spef
 timing_summary routed
 
+# The repair times its changed nets on estimated wires, which read 19 ps better than their extraction
+# after the incremental route, so setup keeps 20 ps.
 # Sign-off extracts afresh and times one corner at a time, so hold keeps a few picoseconds here
 set hold_margin 5
 set setup [sta::time_sta_ui [sta::worst_slack_cmd max]]
@@ -36,7 +40,8 @@ if {$setup >= 0 && $hold >= $hold_margin} {
 
     global_route -start_incremental
     repair_design -slew_margin 5 -cap_margin 5
-    repair_timing -setup -setup_margin 0
+    repair_timing -setup -setup_margin 20
+    unset_dont_use [get_lib_cells */HB*]
     repair_timing -hold -hold_margin $hold_margin
     global_connect
     detailed_placement

@@ -77,16 +77,16 @@ $(FLOW)/2_1_floorplan.odb: $(call inputs,$(FLOW)/1_synth.v flow/floorplan.tcl $(
 	$(call stage,2_1_floorplan,$(OPENROAD_RUN) flow/floorplan.tcl)
 	@grep -E "^(outline|macros):" $(FLOW_LOG)/2_1_floorplan.log
 
-pdn: $(FLOW)/2_2_pdn.odb
-$(FLOW)/2_2_pdn.odb: $(call inputs,$(FLOW)/2_1_floorplan.odb flow/pdn.tcl $(OPENROAD_COMMON)) $(call settings,pdn)
-	$(call stage,2_2_pdn,$(OPENROAD_RUN) flow/pdn.tcl)
+taps: $(FLOW)/2_2_taps.odb
+$(FLOW)/2_2_taps.odb: $(call inputs,$(FLOW)/2_1_floorplan.odb flow/taps.tcl $(OPENROAD_COMMON)) $(call settings,taps)
+	$(call stage,2_2_taps,$(OPENROAD_RUN) flow/taps.tcl)
 
-taps: $(FLOW)/2_3_taps.odb
-$(FLOW)/2_3_taps.odb: $(call inputs,$(FLOW)/2_2_pdn.odb flow/taps.tcl $(OPENROAD_COMMON)) $(call settings,taps)
-	$(call stage,2_3_taps,$(OPENROAD_RUN) flow/taps.tcl)
+pdn: $(FLOW)/2_3_pdn.odb
+$(FLOW)/2_3_pdn.odb: $(call inputs,$(FLOW)/2_2_taps.odb flow/pdn.tcl $(OPENROAD_COMMON)) $(call settings,pdn)
+	$(call stage,2_3_pdn,$(OPENROAD_RUN) flow/pdn.tcl)
 
 scan-swap: $(FLOW)/2_4_scan_swap.odb
-$(FLOW)/2_4_scan_swap.odb: $(call inputs,$(FLOW)/2_3_taps.odb flow/scan_swap.tcl $(OPENROAD_COMMON)) $(call settings,scan_swap)
+$(FLOW)/2_4_scan_swap.odb: $(call inputs,$(FLOW)/2_3_pdn.odb flow/scan_swap.tcl $(OPENROAD_COMMON)) $(call settings,scan_swap)
 	$(call stage,2_4_scan_swap,$(OPENROAD_RUN) flow/scan_swap.tcl)
 	@grep "^scan:" $(FLOW_LOG)/2_4_scan_swap.log
 
@@ -112,13 +112,18 @@ $(FLOW)/reports/place_report.done: $(call inputs,$(FLOW)/3_3_place.odb flow/plac
 	@touch $@
 
 # Clock tree, then setup and hold repair at SS and FF
-cts: $(FLOW)/4_1_cts.odb
+cts: $(FLOW)/4_2_shift_hold.odb
 $(FLOW)/4_1_cts.odb: $(call inputs,$(FLOW)/3_3_place.odb flow/cts.tcl $(ROUTED_COMMON)) $(call settings,cts)
 	$(call stage,4_1_cts,$(OPENROAD_RUN) flow/cts.tcl)
 	@grep -E "^(clock|repair|timing):" $(FLOW_LOG)/4_1_cts.log || true
 
+$(FLOW)/4_2_shift_hold.odb: $(call inputs,$(FLOW)/4_1_cts.odb flow/shift_hold.tcl sdc/baltoro_phs_shift.sdc $(ROUTED_COMMON)) \
+		$(call settings,shift_hold)
+	$(call stage,4_2_shift_hold,$(OPENROAD_RUN) flow/shift_hold.tcl)
+	@grep -E "^timing:" $(FLOW_LOG)/4_2_shift_hold.log || true
+
 global-route: $(FLOW)/5_1_global_route.odb
-$(FLOW)/5_1_global_route.odb: $(call inputs,$(FLOW)/4_1_cts.odb flow/global_route.tcl $(ROUTED_COMMON)) $(call settings,global_route)
+$(FLOW)/5_1_global_route.odb: $(call inputs,$(FLOW)/4_2_shift_hold.odb flow/global_route.tcl $(ROUTED_COMMON)) $(call settings,global_route)
 	$(call stage,5_1_global_route,$(OPENROAD_RUN) flow/global_route.tcl)
 	@grep -E "^(route|repair|timing):" $(FLOW_LOG)/5_1_global_route.log || true
 
@@ -160,7 +165,7 @@ checks: $(FLOW)/3_3_place.odb
 # The same on the routed database, with every netlist the flow wrote
 checks-final: $(FLOW)/6_final.odb
 	python3 scripts/cell_audit.py $(FLOW)/1_synth.v $(FLOW)/2_1_floorplan.v $(FLOW)/3_3_place.v \
-		$(FLOW)/4_1_cts.v $(FLOW)/5_1_global_route.v $(FLOW)/5_2_detail_route.v $(FLOW)/5_3_eco.v $(FLOW)/6_final.v
+		$(FLOW)/4_1_cts.v $(FLOW)/4_2_shift_hold.v $(FLOW)/5_1_global_route.v $(FLOW)/5_2_detail_route.v $(FLOW)/5_3_eco.v $(FLOW)/6_final.v
 	python3 scripts/slvt_share.py $(FLOW)/6_final.v
 	$(OPENROAD_RUN) -python scripts/floorplan_check.py $(FLOW)/6_final.odb $(FLOW)/scan_chains.txt
 

@@ -1,7 +1,9 @@
 # Global route on M2 to M7, repair on the routed estimate, antenna check
 source flow/corners.tcl
-read_db build/flow/4_1_cts.odb
+read_db build/flow/4_2_shift_hold.odb
 dont_use_cells
+# Hold buffers serve hold repair only: as wire or slew buffers each one costs about 50 ps of setup
+set_dont_use [get_lib_cells */HB*]
 set flow_scan_free 1
 set ::clock_tree_built 1
 read_sdc sdc/baltoro_phs_func.sdc
@@ -20,6 +22,7 @@ timing_summary routed_estimate
 global_route -start_incremental
 repair_design -slew_margin 10 -cap_margin 10
 repair_timing -setup -setup_margin 40
+unset_dont_use [get_lib_cells */HB*]
 repair_timing -hold -hold_margin 10
 global_connect
 detailed_placement

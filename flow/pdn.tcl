@@ -1,6 +1,6 @@
 # Power grid of baltoro_phs: rails, straps up to M9, and the macros
 source flow/libs.tcl
-read_db build/flow/2_1_floorplan.odb
+read_db build/flow/2_2_taps.odb
 
 add_global_connection -net VDD -pin_pattern {^VDD$} -power
 add_global_connection -net VSS -pin_pattern {^VSS$} -ground
@@ -34,4 +34,4 @@ pdngen
 check_power_grid -net VDD
 check_power_grid -net VSS
 
-write_db build/flow/2_2_pdn.odb
+write_db build/flow/2_3_pdn.odb

@@ -1,7 +1,7 @@
 # Scan flops: every DFFHQN becomes the SDFH of its size and Vt with its enable on scan_en.
 # The reset synchronizers stay plain, found by their asynchronously cleared flops; SI is stitched after global placement.
 source flow/libs.tcl
-read_db build/flow/2_3_taps.odb
+read_db build/flow/2_3_pdn.odb
 
 set db [ord::get_db]
 set block [ord::get_db_block]

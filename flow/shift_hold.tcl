@@ -1,0 +1,21 @@
+# Hold repair in the shift mode, where the reset pins are timed inputs of the shift clock
+source flow/corners.tcl
+read_db build/flow/4_1_cts.odb
+dont_use_cells
+set flow_scan_free 1
+set ::clock_tree_built 1
+read_sdc sdc/baltoro_phs_shift.sdc
+wire_parasitics
+estimate_parasitics -placement
+timing_summary shift
+
+# The functional mode cuts the hold checks of the reset pins; here they reach the reset synchronizers
+repair_timing -hold -hold_margin 10
+global_connect
+detailed_placement
+check_placement -verbose
+estimate_parasitics -placement
+timing_summary shift_repaired
+
+write_db build/flow/4_2_shift_hold.odb
+write_verilog build/flow/4_2_shift_hold.v
