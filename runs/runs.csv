@@ -1,0 +1,11 @@
+run,record,num_cores,stage_reached,wns_ps,tns_ns,hold_ps,overflow,drc,cell_area_um2,cells,note
+1,01_place_ties.rst,64,placement,-1374.5,-664.4,14.6,,,,47279,one tie cell per constant; repair_design before any parasitics
+2,01_place_ties.rst,64,placement,-393.4,-366.6,33.1,,,,48908,ties split; no setup repair; 1960 failing endpoints
+3,02_place_setup_repair.rst,64,placement,6.3,0.0,33.1,,,,48923,setup repair with Vt swap before detailed placement
+4,03_place_48_cores.rst,48,placement,3.8,0.0,34.7,,,,46271,NUM_CORES=48 passed to synthesis
+5,03_place_48_cores.rst,48,placement,-4.7,-0.005,34.8,,,6224.6,45519,RTL with clock gates on the lookup way words and the release buffer
+6,04_clock_tree.rst,48,clock tree (stopped before saving),4.1,0.0,5.1,,,,54173,macro clock pins on shared leaf nets; 4708 hold buffers
+7,04_clock_tree.rst,48,clock tree,-0.1,-0.0001,7.8,,,6955.4,51597,own clock buffer per macro; 2835 hold buffers
+8,05_global_route.rst,48,global route,-9.9,-0.32,8.0,0,,6976.0,51807,global-route parasitics; incremental repair
+9,06_detail_route.rst,48,detailed route,-56.5,-14.2,6.0,0,0,,51807,extracted parasitics; router markers 25636 to 0 in five passes
+10,07_first_signoff.rst,48,ECO fill GDS sign-off,-18.6,-1.89,-126.6,0,0,6978,51826,sign-off FAIL: 26 rail shorts to macros; 16 scan ports unbuffered; shift removal and hold at reset synchronizers; IR 2.93%
