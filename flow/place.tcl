@@ -16,9 +16,28 @@ estimate_parasitics -placement
 
 buffer_ports -buffer_cell BUFx2_ASAP7_75t_L
 
-# buffer_ports leaves out inputs under case analysis and the scan outputs, which the stitch drives from gates
-foreach port [get_ports {scan_in* scan_out*}] {
-    insert_buffer -buffer_cell BUFx2_ASAP7_75t_L -net [get_nets -of_objects $port]
+# buffer_ports leaves out inputs under case analysis and the scan outputs, which the stitch drives
+# from gates; each gets a buffer beside its pin, made by odb because insert_buffer crashes on these nets
+set block [ord::get_db_block]
+set port_buffer [[ord::get_db] findMaster BUFx2_ASAP7_75t_L]
+foreach term [$block getBTerms] {
+    if {![string match scan_in* [$term getName]] && ![string match scan_out* [$term getName]]} continue
+    set net [$term getNet]
+    regsub -all {[][]} [$term getName] _ name
+    set buffer [odb::dbInst_create $block $port_buffer port_buffer_$name]
+    set buffered [odb::dbNet_create $block port_buffer_net_$name]
+    if {[$term getIoType] eq "INPUT"} {
+        foreach iterm [$net getITerms] {
+            $iterm connect $buffered
+        }
+    } else {
+        $term connect $buffered
+    }
+    [$buffer findITerm A] connect $net
+    [$buffer findITerm Y] connect $buffered
+    set pin_box [[lindex [$term getBPins] 0] getBBox]
+    $buffer setLocation [$pin_box xMin] [expr {[$pin_box yMin] - 3000}]
+    $buffer setPlacementStatus PLACED
 }
 estimate_parasitics -placement
 repair_design -slew_margin 10 -cap_margin 10
