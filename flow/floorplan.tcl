@@ -112,10 +112,35 @@ set channel [expr {2 * $halo + $hold_channel_um}]
 set pair_width [expr {2 * $regfile_width + $channel}]
 set pair_pitch [expr {$pair_width + 2 * $halo}]
 
+# A channel's short rows reach the grid only through the M5 straps over them, so every channel
+# must hold a whole VDD and VSS strap pair. This gives the shift (in steps of 0.054 um, towards
+# the given side) that puts a strap pair inside each channel whose west edge is listed.
+proc strap_shift {channel_wests direction} {
+    set pair_span [expr {2 * $::m5_strap_width + $::m5_strap_spacing}]
+    set room 0.1
+    for {set step 0} {$step * 0.054 < $::m5_strap_pitch} {incr step} {
+        set shift [expr {$direction * $step * 0.054}]
+        set fits 1
+        foreach west $channel_wests {
+            set low [expr {$west + $shift + $room - $::core_west - $::m5_strap_offset}]
+            set high [expr {$west + $shift + $::hold_channel_um - $room - $pair_span - $::core_west - $::m5_strap_offset}]
+            if {floor($high / $::m5_strap_pitch) < ceil($low / $::m5_strap_pitch)} {
+                set fits 0
+                break
+            }
+        }
+        if {$fits} {
+            return $shift
+        }
+    }
+    error "floorplan: no placement of the channels holds an M5 strap pair in each"
+}
+
 # Context macros: two pairs stacked at the west edge, centred on the west arm, room for pin routing to the west
 set pin_room 4.0
 set stack_height [expr {2 * $regfile_height + 2 * $halo + $hold_channel_um}]
 set context_x [snap [expr {$core_west + $pin_room + $halo}] 0.054]
+set context_x [snap [expr {$context_x + [strap_shift [list [expr {$context_x + $regfile_width + $halo}]] 1]}] 0.054]
 set context_y [snap [expr {($core_south + $core_north - $stack_height) / 2}] 0.27]
 set context_top [expr {$context_y + $stack_height}]
 foreach {west east} $context row {0 1} {
@@ -133,13 +158,18 @@ place_macro -macro_name [lindex $handler 0] -location [list $handler_x $handler_
 set pending_y [snap [expr {$core_notch_y - $halo - $regfile_height}] 0.27]
 set pending_east [expr {$core_east - $halo}]
 set pending_west [snap [expr {$pending_east - 4 * $pair_pitch + 2 * $halo}] 0.054]
+set channel_wests {}
+foreach pair {0 1 2 3} {
+    lappend channel_wests [expr {$pending_west + $pair * $pair_pitch + $regfile_width + $halo}]
+}
+set pending_west [snap [expr {$pending_west + [strap_shift $channel_wests -1]}] 0.054]
 foreach {west east} $pending pair {0 1 2 3} {
     set x [snap [expr {$pending_west + $pair * $pair_pitch}] 0.054]
     place_macro -macro_name $west -location [list $x $pending_y] -orientation MY
     place_macro -macro_name $east -location [list [snap [expr {$x + $regfile_width + $channel}] 0.054] $pending_y] -orientation R0
 }
 puts [format "macros: pending row %.2f to %.2f um, %.2f um west of the inner corner" $pending_west \
-    [expr {$pending_east}] [expr {$core_notch_x - $pending_west}]]
+    [expr {$pending_west + 4 * $pair_pitch - 2 * $halo}] [expr {$core_notch_x - $pending_west}]]
 
 # Halos, as margins around each macro, and fixed macros
 foreach inst [$block getInsts] {

@@ -18,6 +18,12 @@ set notch_height_fraction 0.45
 set core_margin_um 1.08
 set macro_halo_um 2.0
 set hold_channel_um 3.0
+
+# Grid straps on M5, shared by the grid and by the macro placement, which keeps a strap pair in each channel
+set m5_strap_width 0.12
+set m5_strap_spacing 0.072
+set m5_strap_pitch 5.4
+set m5_strap_offset 0.3
 set site asap7sc7p5t
 
 # Routing layers
