@@ -63,6 +63,13 @@ record "Global route at 48 cores"::
      - 0
      - 0
 
+The floorplan then changed under this run (hold-buffer channels moved so that each holds
+an M5 strap pair), and ``make ci-flow`` on the new floorplan passed with the same scripts:
+placed worst setup -35.2 ps and hold +28.9 ps in the functional mode, shift mode clean,
+own checks and their bad inputs as expected, early sign-off PARTIAL with lock, placement,
+exceptions, constrained and sdc passed. The later stages of this run still carry the
+earlier floorplan.
+
 The placed database passes the cell-list audit (16 clock nets traced), the SLVT share
 (327 of 45,759 cells, 0.7%) and the floorplan and scan check (utilization 55.1%). The
 detailed route, the ECO, GDS and the full sign-off of this run had not finished when this
