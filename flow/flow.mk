@@ -178,7 +178,7 @@ check-fails:
 
 # What CI runs of the flow: through global placement, the early sign-off on the placed database, own checks
 ci-flow: global-place place place-report checks check-fails
-	signoff run signoff/baltoro_phs.toml --early $(FLOW)/3_3_place.odb --out build/signoff_early
+	signoff run signoff/baltoro_phs.toml -j $(FLOW_THREADS) --early $(FLOW)/3_3_place.odb --out build/signoff_early
 
 # From a clean build/flow to GDS, then the whole sign-off and the own checks; every step runs,
 # and any failure fails the target
