@@ -332,8 +332,8 @@ The trial synthesis fixes the figures, and the outline is frozen with the RTL.
      - 107.8 x 128.4 um
    * - South arm under the notch, 0.4 W x 0.55 H
      - 71.9 x 70.6 um
-   * - **Measured after trial synthesis:** cell area, L area and W x H
-     - open
+   * - **Measured at 32 cores:** cells after scan, L area, W x H, notch
+     - 5,706 um2, 20,087 um2 (52.9%), 188.35 x 134.46 um, 75.17 x 60.48 um
 
 The notch is a placement and routing blockage on every layer.
 
@@ -507,29 +507,69 @@ Cells
    :widths: 60 40
 
    * - Unit
-     - Synthesized cells at 64 cores
+     - Estimate at 64 cores
+     - Trial synthesis at 64 cores
    * - Lookup
      - 6,500
+     - 4,740
    * - Context update
      - 4,800
+     - 2,484
    * - Pending store and release
      - 7,000
+     - 20,726
    * - Core selector
      - 9,600
+     - 11,922
    * - Dispatch and queue
      - 9,900
-   * - Registers and counters
+     - 6,285
+   * - Registers, counters and APB interface
      - 5,900
-   * - Total (6,300 flops)
-     - 43,700
+     - 4,237
+   * - Total
+     - 43,700 (6,300 flops)
+     - 46,071 flat (9,022 flops)
    * - Placed, with about 10% for the clock tree and repair
      - 48,070
-   * - ``NUM_CORES`` chosen at trial synthesis
-     - open
+     - 48,923 at placement, before the clock tree
+
+The unit column of the trial comes from a synthesis that keeps the hierarchy, which
+counts about 9% more cells than the flat one. The pending store and release engine are
+three times the estimate, because the free map (1,023 bits) and the two 512-bit vectors of
+the release engine are flip-flops with their set, clear and search logic.
 
 The core selector grows with the number of tracked cores, so ``NUM_CORES`` (32 to 64, a
-multiple of 8, default 64) is the sizing parameter. The trial synthesis sets it to the
-value that comes nearest 48,000 placed cells. Throughput does not depend on it.
+multiple of 8) is the sizing parameter, set to the value that comes nearest 48,000 placed
+cells. Throughput does not depend on it. The trial counts were:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 25 25 25 25
+
+   * - ``NUM_CORES``
+     - Synthesized (flat)
+     - After global route
+     - Growth
+   * - 64
+     - 46,071
+     - not run
+     -
+   * - 48
+     - 42,885
+     - 52,525
+     - 22%
+   * - 32
+     - 40,055
+     - 49,427
+     - 23%
+
+The clock tree and hold repair add 22 to 23%, not the 10% of the estimate, because every
+macro input needs about 50 ps of hold and every scan link between two flops on different
+leaf buffers needs a hold buffer (about 4,000 hold buffers at 32 cores). ``NUM_CORES`` is
+therefore 32, four cores in each cluster, which comes nearest 48,000 placed cells. The
+design stays above the estimate by about 3% at that setting; it is neither padded nor
+cut.
 
 The yield-approved list is applied at build time by a script that removes the excluded
 cells from the libraries that the tools read. It removes every xp33 cell in every Vt and

@@ -2,7 +2,7 @@
 module baltoro_phs
   import phs_pkg::*;
 #(
-  parameter int NUM_CORES = 48
+  parameter int NUM_CORES = 32
 ) (
   input  logic         clk,
   input  logic         rst_n,
