@@ -14,8 +14,9 @@ A case named ``+test=name`` is a case of the top-level testbench. The bench grou
 cases into twelve runs, and a run passes only if each of its cases passes. The message
 model and the pipeline model are described in "Protocol models". A finding stays open
 until every test that covers it has passed. "Passed" below means that the case passed in
-the bench run of the RTL at commit 49193f2 (``signoff run --only lock,design,bench``, all
-twelve runs passing, ``NUM_CORES`` 48) and that the models named passed in ``make model``.
+the bench run of the RTL at commit 5bd3e74 (``signoff run --only
+lock,design,bench,coverage,mutants``, all twelve runs passing, ``NUM_CORES`` 32) and that
+the models named passed in ``make model``.
 
 First review
 ------------
