@@ -63,3 +63,8 @@ reason = "the APB4 protection bits and the byte-address bits [1:0] are ignored b
 what = "unread_input"
 names = ["apb_penable"]
 reason = "the target starts every access on psel and raises pready at the earliest one cycle later, which is always in the access phase, so penable carries nothing it needs"
+
+[[allow]]
+what = "constant_output"
+names = ["dsp_core[5]"]
+reason = "with NUM_CORES at 32 every core number fits in five bits, and the interface keeps the six-bit core field that 64 cores need, so bit 5 is always 0"
