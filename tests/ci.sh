@@ -24,8 +24,8 @@ step() {
     fi
 }
 
-# Sign-off of the sources: lock, design.json, every bench run, mutants
-step function signoff run signoff/baltoro_phs.toml --only lock,design,bench,mutants --out build/ci/function
+# Sign-off of the sources: lock, design.json, every bench run, coverage, mutants
+step function signoff run signoff/baltoro_phs.toml --only lock,design,bench,coverage,mutants --out build/ci/function
 
 # Flow through placement, the early sign-off on the placed database, and the own checks
 step flow make ci-flow
