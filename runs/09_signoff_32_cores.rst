@@ -76,3 +76,9 @@ passed.
   register names; this was not confirmed in this run.
 
 .. image:: pictures/09_final_32_cores.png
+
+Own checks on the same build::
+
+   build/flow/6_final.v: SLVT 1073 of 49447 cells, 2.2% (limit 28%), pass
+   build/flow/6_final.v: 254003 instances, 1367 clock nets traced, pass   (cell-list audit; also
+   1_synth, 2_1_floorplan, 3_3_place, 4_1_cts and 5_2_detail_route, each pass)
