@@ -121,7 +121,7 @@ First review
        with the inner-corner logic west of it.
      - Floorplan rule check on the placed design (positions, orientation, halos) and the
        global-route congestion at both ends of the row
-     - placement check passed; routing open
+     - passed (floorplan check, and record "Full flow and sign-off at 32 cores": no overflow, DRC clean)
    * - R10
      - The single-port handler table samples one event's address at edge 4 and the next
        one's at edge 5, so an entry registered at edge 6 belonged to the next event, and a
@@ -202,4 +202,4 @@ Second review
        valid outputs.
      - ``+test=s6_reset_write``, setup and hold of the reset paths in the ``func``
        timing run
-     - bench case passed; reset-path hold open until the clock tree
+     - passed (bench case, and setup and hold met in every mode and corner in record "Full flow and sign-off at 32 cores")
