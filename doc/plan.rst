@@ -370,7 +370,11 @@ each side and 2.7 um, 50 sites, for hold buffers). The pairs abut at their back 
 where there are no pins. The row is then 4 x (2 x 8.36 + 6.7) = 93.7 um long. With its
 east end at the east edge of the core, where there are no pins, and a south arm
 71.9 um wide, it reaches 93.7 - 71.9 = 21.8 um, about 22 um, west of the inner corner,
-and its end halo 2 um more. The logic of the inner corner sits west of that. In height the
+and its end halo 2 um more. The logic of the inner corner sits west of that. As built, each
+channel has 3 um of rows for hold buffers and the pairs stand 4 um apart (their two halos),
+and the row is moved west until every channel holds a pair of M5 supply straps, so at
+32 cores it runs from 75.1 to 182.0 um and starts 37.0 um west of the inner corner
+(record "Full flow and sign-off at 32 cores"). In height the
 row takes 33.6 um with a 2 um halo above and below, which leaves 70.6 - 37.6 = 33.0 um
 for the pending control, the release engine and the output stage. Two rows (75.2 um)
 would not fit even without that logic.
