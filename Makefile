@@ -14,7 +14,7 @@ help:
 	@echo "make test      what CI runs: lock, design, bench, mutants, the flow through global placement, early sign-off, own checks"
 	@echo "make model     protocol models (rumur), outside CI"
 	@echo "make bench     signoff checks lock, design and bench"
-	@echo "make signoff   every check on the routed database"
+	@echo "make signoff   the flow from a clean build to GDS, every sign-off check and the own scripts"
 
 test ci:
 	bash tests/ci.sh
@@ -34,5 +34,10 @@ xcheck: build/flow/1_synth.v
 scan-sim: build/flow/3_3_place.v
 	bash tests/scan/run.sh build/flow/3_3_place.v build/flow/scan_chains.txt
 
+# From a clean build to GDS, every sign-off check, and the own scripts on the final netlist
 signoff:
-	signoff run $(CONFIG)
+	@status=0; \
+	$(MAKE) flow-signoff || status=1; \
+	bash tests/xcheck/run.sh || status=1; \
+	bash tests/scan/run.sh build/flow/6_final.v build/flow/scan_chains.txt || status=1; \
+	exit $$status

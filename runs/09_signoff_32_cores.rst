@@ -82,3 +82,14 @@ Own checks on the same build::
    build/flow/6_final.v: SLVT 1073 of 49447 cells, 2.2% (limit 28%), pass
    build/flow/6_final.v: 254003 instances, 1367 clock nets traced, pass   (cell-list audit; also
    1_synth, 2_1_floorplan, 3_3_place, 4_1_cts and 5_2_detail_route, each pass)
+
+On the final database the floorplan and scan rules and the scan shift simulation also
+pass::
+
+   floorplan check: pass
+   scan: 8 chains in ['apb_clk', 'clk'], 8797 flops stitched, 8 plain flops
+   scan: 8 passed, 0 failed
+   scan: build/flow/6_final.v in 62 s
+
+These steps were run one by one on the same build. ``make signoff``, which runs them all
+after the flow from a clean build, was assembled afterwards and has not run whole.
