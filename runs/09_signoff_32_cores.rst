@@ -72,8 +72,9 @@ passed.
   passes on both netlists, but the comparison with the RTL leaves 1,569 registers without
   a proved partner. Their names differ (``spill`` in the RTL, ``spill[0]`` in the
   netlist), and many are merged or renamed registers of the core selector, the pending
-  pool and the handler-table staging. The likely cause is that synthesis does not keep
-  register names; this was not confirmed in this run.
+  pool and the handler-table staging. Others stand in the netlist under the RTL's own
+  name (``u_release.active[0]$_SDFF_PP0_``) and are still listed as unmatched, so lost
+  names do not explain it all. The cause is not found yet.
 
 .. image:: pictures/09_final_32_cores.png
 

@@ -104,8 +104,9 @@ Open (signoff/pending):
 
 - Static IR drop on VDD, 3.52% against 3%, at the pending row.
 - Slew at two pins, 3 ps over the limit, for an ECO stage on the routed database.
-- The comparison of the final netlist with the RTL, which leaves registers unmatched; the
-  netlist passes equivalence with synthesis and the bench on both netlists.
+- The comparison of the final netlist with the RTL, which leaves registers unmatched for a
+  cause not yet found; the netlist passes equivalence with synthesis and the bench on
+  both netlists.
 - Known weaknesses: one mutant survives (the pool-push bound in the pending store, which
   the two-entry reservation makes unreachable, so no test can catch it); the macros have
   typical-only Liberty views, so paths through them, their power and the IR drop are
