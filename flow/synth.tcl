@@ -19,10 +19,7 @@ foreach lib [concat $logic_libs [list $seq_lib $gate_lib] $macro_libs] {
 }
 
 # RTL
-set slang_args [list --top baltoro_phs --threads $threads]
-if {$::env(SYNTH_HIERARCHY)} {
-    lappend slang_args --keep-hierarchy
-}
+set slang_args [list --top baltoro_phs --threads $threads --keep-hierarchy]
 if {[info exists ::env(NUM_CORES)] && $::env(NUM_CORES) ne ""} {
     lappend slang_args -G NUM_CORES=$::env(NUM_CORES)
 }
@@ -33,7 +30,20 @@ hierarchy -check -top baltoro_phs
 chformal -remove
 
 # Generic synthesis
-synth -run begin:fine -top baltoro_phs {*}[expr {$::env(SYNTH_HIERARCHY) ? "" : "-flatten"}]
+set flatten [expr {$::env(SYNTH_HIERARCHY) ? "" : "-flatten"}]
+synth -run begin:coarse -top baltoro_phs {*}$flatten
+
+# Register arrays become flops word by word before any memory pass can widen them, so that
+# every flop keeps the name of its RTL word and bit
+yosys proc
+if {!$::env(SYNTH_HIERARCHY)} {
+    flatten
+}
+memory_collect
+memory_map
+opt_clean
+
+synth -run coarse:fine -top baltoro_phs {*}$flatten
 opt -purge
 
 # Technology mapping, with register names kept for equivalence
