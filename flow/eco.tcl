@@ -1,6 +1,8 @@
-# Last repairs on the routed database, timed on extracted parasitics; a database that meets timing passes unchanged
+# Last repairs on the routed database, timed on extracted parasitics; a database that meets timing passes unchanged.
+# The stage runs twice, since the nets that the first round routes again can come out slower than estimated.
 source flow/corners.tcl
-read_db build/flow/5_2_detail_route.odb
+set routed $::env(ROUTED_DB)
+read_db $routed
 dont_use_cells
 # Hold buffers serve hold repair only: as wire or slew buffers each one costs about 50 ps of setup
 set_dont_use [get_lib_cells */HB*]
@@ -9,9 +11,9 @@ set ::clock_tree_built 1
 read_sdc sdc/baltoro_phs_func.sdc
 wire_parasitics
 
-read_spef -corner ss build/flow/5_2_detail_route.spef
-read_spef -corner ff build/flow/5_2_detail_route.spef
-timing_summary routed
+read_spef -corner ss [file rootname $routed].spef
+read_spef -corner ff [file rootname $routed].spef
+timing_summary [file tail [file rootname $routed]]
 
 # The repair times its changed nets on estimated wires, which read 19 ps better than their extraction
 # after the incremental route, so setup keeps 20 ps.
@@ -19,8 +21,15 @@ timing_summary routed
 set hold_margin 5
 set setup [sta::time_sta_ui [sta::worst_slack_cmd max]]
 set hold [sta::time_sta_ui [sta::worst_slack_cmd min]]
-if {$setup >= 0 && $hold >= $hold_margin} {
-    puts "eco: setup $setup ps and hold $hold ps met on the routed database, nothing repaired"
+
+# Slew is repaired to 5% under the limit, and a round starts when any pin is closer than that
+set slew_margin_pct 5
+set slew_slack_pct [expr {100.0 * [sta::max_slew_check_slack_limit]}]
+set slew_over [sta::max_slew_violation_count]
+set figures [format "setup %.1f ps, hold %.1f ps, slew %d pins over and %.1f%% worst margin" \
+    $setup $hold $slew_over $slew_slack_pct]
+if {$setup >= 0 && $hold >= $hold_margin && $slew_slack_pct >= $slew_margin_pct} {
+    puts "eco: $figures on the routed database, nothing repaired"
 } else {
     # Pins and places of every net, to find the nets whose wiring the repair invalidates
     proc net_shapes {} {
@@ -39,7 +48,7 @@ if {$setup >= 0 && $hold >= $hold_margin} {
     set before [net_shapes]
 
     global_route -start_incremental
-    repair_design -slew_margin 5 -cap_margin 5
+    repair_design -slew_margin $slew_margin_pct -cap_margin 5
     repair_timing -setup -setup_margin 20
     unset_dont_use [get_lib_cells */HB*]
     repair_timing -hold -hold_margin $hold_margin
@@ -59,8 +68,8 @@ if {$setup >= 0 && $hold >= $hold_margin} {
     }
     global_route -end_incremental
     detailed_route -output_drc build/flow/reports/eco_drc.rpt -droute_end_iter 64 -verbose 1
-    puts "eco: setup $setup ps, hold $hold ps before the repair; $rerouted nets routed again"
+    puts "eco: $figures before the repair; $rerouted nets routed again"
 }
 
-write_db build/flow/5_3_eco.odb
-write_verilog build/flow/5_3_eco.v
+write_db $::env(ECO_DB)
+write_verilog [file rootname $::env(ECO_DB)].v
