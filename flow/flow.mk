@@ -48,7 +48,7 @@ $(STAMP)/synth_parameters.txt: FORCE
 	@echo "NUM_CORES=$(NUM_CORES)" > $@.new; if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 
 .PHONY: lib synth synth-units floorplan pdn taps scan-swap global-place scan-stitch place place-report \
-	cts global-route detail-route eco fill final gds flow-all ci-flow flow-clean checks checks-final check-fails flow-signoff
+	cts global-route detail-route eco fill final gds handoff flow-all ci-flow flow-clean checks checks-final check-fails flow-signoff
 
 # Every OpenROAD stage reads the settings and the libraries
 OPENROAD_COMMON := flow/libs.tcl
@@ -160,7 +160,18 @@ gds: $(FLOW)/6_final.gds
 $(FLOW)/6_final.gds: $(call inputs,$(FLOW)/6_final.odb flow/gds.py)
 	$(call stage,6_2_gds,klayout -zz -rd in_def=$(FLOW)/6_final.def -rd out_gds=$@ -r flow/gds.py)
 
-flow-all: gds
+# Hand-off views: a timing model for each corner, each written in a session of its own, then the
+# abstract, netlist, parasitics, constraints, GDS and pin order
+HANDOFF_INPUTS := $(FLOW)/6_final.odb $(FLOW)/6_final.gds flow/handoff.tcl sdc/baltoro_phs_func.sdc sdc/baltoro_phs_shift.sdc
+handoff: build/handoff/baltoro_phs_pin_order.txt
+build/handoff/baltoro_phs_pin_order.txt: $(call inputs,$(HANDOFF_INPUTS)) $(call settings,handoff)
+	$(call stage,7_handoff_ss,HANDOFF_VIEW=ss $(OPENROAD_RUN) flow/handoff.tcl)
+	$(call stage,7_handoff_tt,HANDOFF_VIEW=tt $(OPENROAD_RUN) flow/handoff.tcl)
+	$(call stage,7_handoff_ff,HANDOFF_VIEW=ff $(OPENROAD_RUN) flow/handoff.tcl)
+	$(call stage,7_handoff_abstract,HANDOFF_VIEW=abstract $(OPENROAD_RUN) flow/handoff.tcl)
+	@ls build/handoff
+
+flow-all: gds handoff
 
 # Own checks on what the flow produced
 checks: $(FLOW)/3_3_place.odb
@@ -189,8 +200,8 @@ ci-flow: global-place place place-report checks check-fails
 # From a clean build/flow to GDS, then the whole sign-off and the own checks; every step runs,
 # and any failure fails the target
 flow-signoff:
-	rm -rf $(FLOW)
-	$(MAKE) gds
+	rm -rf $(FLOW) build/handoff
+	$(MAKE) gds handoff
 	@status=0; \
 	signoff run signoff/baltoro_phs.toml -j $(FLOW_THREADS) --out build/signoff_full || status=1; \
 	$(MAKE) checks-final check-fails || status=1; \

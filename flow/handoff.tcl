@@ -1,0 +1,74 @@
+# Hand-off views of the final database: the timing model of one corner per session, or the
+# abstract, netlist, parasitics, constraints and pin order
+source flow/settings.tcl
+set_thread_count $threads
+set out build/handoff
+file mkdir $out
+set view $::env(HANDOFF_VIEW)
+
+if {$view in {ss tt ff}} {
+    # One corner per session: with several loaded, the fast model takes the slow clock-to-output
+    set tag [string toupper $view]
+    foreach vt {LVT RVT SLVT} {
+        foreach lib [lsort [glob $lib_dir/asap7sc7p5t_*_${vt}_${tag}_*.lib]] {
+            read_liberty $lib
+        }
+    }
+    read_liberty $kit_dir/lib/NLDM/fakeregfile_128x64.lib
+    read_liberty $kit_dir/lib/NLDM/fakeram7_64x256.lib
+    read_db build/flow/6_final.odb
+    read_spef build/flow/6_final.spef
+
+    # The model leaves out the SDC's driving cells, which it would count into every input arc;
+    # the chip's own drivers take their place
+    set ::clock_tree_built 1
+    rename set_driving_cell sdc_set_driving_cell
+    proc set_driving_cell {args} {}
+    read_sdc sdc/baltoro_phs_func.sdc
+    write_timing_model -library_name baltoro_phs_$view -cell_name baltoro_phs $out/baltoro_phs_$view.lib
+    exit
+}
+
+read_db build/flow/6_final.odb
+write_abstract_lef -bloat_occupied_layers $out/baltoro_phs.lef
+write_verilog $out/baltoro_phs.v
+file copy -force build/flow/6_final.spef $out/baltoro_phs.spef
+file copy -force build/flow/6_final.gds $out/baltoro_phs.gds
+file copy -force sdc/baltoro_phs_func.sdc $out/baltoro_phs_func.sdc
+file copy -force sdc/baltoro_phs_shift.sdc $out/baltoro_phs_shift.sdc
+
+# Pin order: edge, then position along it (west and east from south, south and north from west)
+set die [[ord::get_db_block] getDieArea]
+set rows {}
+foreach port [[ord::get_db_block] getBTerms] {
+    set net [$port getNet]
+    if {[$net getSigType] in {POWER GROUND}} continue
+    foreach pin [$port getBPins] {
+        set box [$pin getBBox]
+        set x [expr {([$box xMin] + [$box xMax]) / 2}]
+        set y [expr {([$box yMin] + [$box yMax]) / 2}]
+        set layer [[lindex [$pin getBoxes] 0] getTechLayer]
+        if {$x <= [$die xMin] + 500} {
+            set edge west
+            set along $y
+        } elseif {$y <= [$die yMin] + 500} {
+            set edge south
+            set along $x
+        } elseif {$x >= [$die xMax] - 500} {
+            set edge east
+            set along $y
+        } else {
+            set edge north
+            set along $x
+        }
+        lappend rows [list $edge $along [$port getName] [$layer getName] $x $y]
+    }
+}
+set file [open $out/baltoro_phs_pin_order.txt w]
+puts $file "# edge pin layer x_um y_um, written from build/flow/6_final.odb by flow/handoff.tcl"
+set units [[ord::get_db_tech] getDbUnitsPerMicron]
+foreach row [lsort -index 0 [lsort -index 1 -integer $rows]] {
+    lassign $row edge along name layer x y
+    puts $file [format "%-6s %-24s %s %.3f %.3f" $edge $name $layer [expr {double($x) / $units}] [expr {double($y) / $units}]]
+}
+close $file
