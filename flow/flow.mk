@@ -9,7 +9,7 @@ export FLOW_HOME
 
 # Each stage logs to $(FLOW_LOG) and adds its run time to $(FLOW)/stage_times.txt
 define stage
-	@test -d build || mkdir -p "$$(readlink build)"
+	@test -d build || mkdir -p "$$(readlink build || echo build)"
 	@mkdir -p $(FLOW_LOG)
 	@start=$$(date +%s); \
 	if ! $(2) > $(FLOW_LOG)/$(1).log 2>&1; then tail -20 $(FLOW_LOG)/$(1).log; echo "stage $(1) failed, see $(FLOW_LOG)/$(1).log"; exit 1; fi; \
@@ -29,7 +29,7 @@ inputs = $(addprefix $(STAMP)/,$(addsuffix .sha256,$(1)))
 .PHONY: FORCE
 .PRECIOUS: $(STAMP)/%.sha256
 $(STAMP)/%.sha256: % FORCE
-	@test -d build || mkdir -p "$$(readlink build)"
+	@test -d build || mkdir -p "$$(readlink build || echo build)"
 	@mkdir -p $(@D)
 	@sha256sum $< > $@.new; if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 
@@ -37,13 +37,13 @@ $(STAMP)/%.sha256: % FORCE
 # of their own; a change to another stage's setting leaves the stage alone
 settings = $(STAMP)/settings/$(1).txt
 $(STAMP)/settings/%.txt: flow/settings.tcl flow/settings_used.py FORCE
-	@test -d build || mkdir -p "$$(readlink build)"
+	@test -d build || mkdir -p "$$(readlink build || echo build)"
 	@mkdir -p $(@D)
 	@python3 flow/settings_used.py flow/settings.tcl flow/$*.tcl > $@.new; if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 
 # Synthesis parameters from the make command line, as a stamp of their own
 $(STAMP)/synth_parameters.txt: FORCE
-	@test -d build || mkdir -p "$$(readlink build)"
+	@test -d build || mkdir -p "$$(readlink build || echo build)"
 	@mkdir -p $(@D)
 	@echo "NUM_CORES=$(NUM_CORES)" > $@.new; if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 
