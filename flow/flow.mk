@@ -160,14 +160,16 @@ gds: $(FLOW)/6_final.gds
 $(FLOW)/6_final.gds: $(call inputs,$(FLOW)/6_final.odb flow/gds.py)
 	$(call stage,6_2_gds,klayout -zz -rd in_def=$(FLOW)/6_final.def -rd out_gds=$@ -r flow/gds.py)
 
-# Hand-off views: a timing model for each corner, each written in a session of its own, then the
-# abstract, netlist, parasitics, constraints, GDS and pin order
+# Hand-off views: a timing model for each corner and the constraints of each mode, each written in a
+# session of its own, then the abstract, netlist, parasitics, GDS and pin order
 HANDOFF_INPUTS := $(FLOW)/6_final.odb $(FLOW)/6_final.gds flow/handoff.tcl sdc/baltoro_phs_func.sdc sdc/baltoro_phs_shift.sdc
 handoff: build/handoff/baltoro_phs_pin_order.txt
 build/handoff/baltoro_phs_pin_order.txt: $(call inputs,$(HANDOFF_INPUTS)) $(call settings,handoff)
 	$(call stage,7_handoff_ss,HANDOFF_VIEW=ss $(OPENROAD_RUN) flow/handoff.tcl)
 	$(call stage,7_handoff_tt,HANDOFF_VIEW=tt $(OPENROAD_RUN) flow/handoff.tcl)
 	$(call stage,7_handoff_ff,HANDOFF_VIEW=ff $(OPENROAD_RUN) flow/handoff.tcl)
+	$(call stage,7_handoff_func,HANDOFF_VIEW=func $(OPENROAD_RUN) flow/handoff.tcl)
+	$(call stage,7_handoff_shift,HANDOFF_VIEW=shift $(OPENROAD_RUN) flow/handoff.tcl)
 	$(call stage,7_handoff_abstract,HANDOFF_VIEW=abstract $(OPENROAD_RUN) flow/handoff.tcl)
 	@ls build/handoff
 

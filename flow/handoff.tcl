@@ -1,31 +1,44 @@
-# Hand-off views of the final database: the timing model of one corner per session, or the
-# abstract, netlist, parasitics, constraints and pin order
+# Hand-off views of the final database: a timing model or the constraints of one corner or mode
+# per session, or else the abstract, netlist, parasitics, GDS and pin order
 source flow/settings.tcl
 set_thread_count $threads
 set out build/handoff
 file mkdir $out
 set view $::env(HANDOFF_VIEW)
 
-if {$view in {ss tt ff}} {
-    # One corner per session: with several loaded, the fast model takes the slow clock-to-output
-    set tag [string toupper $view]
+proc load_corner {corner} {
+    set tag [string toupper $corner]
     foreach vt {LVT RVT SLVT} {
-        foreach lib [lsort [glob $lib_dir/asap7sc7p5t_*_${vt}_${tag}_*.lib]] {
+        foreach lib [lsort [glob $::lib_dir/asap7sc7p5t_*_${vt}_${tag}_*.lib]] {
             read_liberty $lib
         }
     }
-    read_liberty $kit_dir/lib/NLDM/fakeregfile_128x64.lib
-    read_liberty $kit_dir/lib/NLDM/fakeram7_64x256.lib
+    read_liberty $::kit_dir/lib/NLDM/fakeregfile_128x64.lib
+    read_liberty $::kit_dir/lib/NLDM/fakeram7_64x256.lib
     read_db build/flow/6_final.odb
     read_spef build/flow/6_final.spef
+    set ::clock_tree_built 1
+}
+
+# Timing models, one corner per session: with several loaded, the fast model takes the slow clock-to-output
+if {$view in {ss tt ff}} {
+    load_corner $view
 
     # The model leaves out the SDC's driving cells, which it would count into every input arc;
     # the chip's own drivers take their place
-    set ::clock_tree_built 1
     rename set_driving_cell sdc_set_driving_cell
     proc set_driving_cell {args} {}
     read_sdc sdc/baltoro_phs_func.sdc
     write_timing_model -library_name baltoro_phs_$view -cell_name baltoro_phs $out/baltoro_phs_$view.lib
+    exit
+}
+
+# Constraints of each mode with the port budgets resolved against the routed clock tree at SS,
+# so that they read without the sign-off helper that the project's SDC sources
+if {$view in {func shift}} {
+    load_corner ss
+    read_sdc sdc/baltoro_phs_$view.sdc
+    write_sdc -digits 1 $out/baltoro_phs_$view.sdc
     exit
 }
 
@@ -34,8 +47,6 @@ write_abstract_lef -bloat_occupied_layers $out/baltoro_phs.lef
 write_verilog $out/baltoro_phs.v
 file copy -force build/flow/6_final.spef $out/baltoro_phs.spef
 file copy -force build/flow/6_final.gds $out/baltoro_phs.gds
-file copy -force sdc/baltoro_phs_func.sdc $out/baltoro_phs_func.sdc
-file copy -force sdc/baltoro_phs_shift.sdc $out/baltoro_phs_shift.sdc
 
 # Pin order: edge, then position along it (west and east from south, south and north from west)
 set die [[ord::get_db_block] getDieArea]
