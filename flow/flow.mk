@@ -161,8 +161,8 @@ $(FLOW)/6_final.gds: $(call inputs,$(FLOW)/6_final.odb flow/gds.py)
 	$(call stage,6_2_gds,klayout -zz -rd in_def=$(FLOW)/6_final.def -rd out_gds=$@ -r flow/gds.py)
 
 # Hand-off views: a timing model for each corner and the constraints of each mode, each written in a
-# session of its own, then the abstract, netlist, parasitics, GDS and pin order
-HANDOFF_INPUTS := $(FLOW)/6_final.odb $(FLOW)/6_final.gds flow/handoff.tcl sdc/baltoro_phs_func.sdc sdc/baltoro_phs_shift.sdc
+# session of its own, then the abstract, netlist, parasitics, GDS, scan chains and pin order
+HANDOFF_INPUTS := $(FLOW)/6_final.odb $(FLOW)/6_final.gds $(FLOW)/scan_chains.txt flow/handoff.tcl sdc/baltoro_phs_func.sdc sdc/baltoro_phs_shift.sdc
 handoff: build/handoff/baltoro_phs_pin_order.txt
 build/handoff/baltoro_phs_pin_order.txt: $(call inputs,$(HANDOFF_INPUTS)) $(call settings,handoff)
 	$(call stage,7_handoff_ss,HANDOFF_VIEW=ss $(OPENROAD_RUN) flow/handoff.tcl)

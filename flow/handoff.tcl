@@ -1,5 +1,5 @@
 # Hand-off views of the final database: a timing model or the constraints of one corner or mode
-# per session, or else the abstract, netlist, parasitics, GDS and pin order
+# per session, or else the abstract, netlist, parasitics, GDS, scan chains and pin order
 source flow/settings.tcl
 set_thread_count $threads
 set out build/handoff
@@ -47,6 +47,7 @@ write_abstract_lef -bloat_occupied_layers $out/baltoro_phs.lef
 write_verilog $out/baltoro_phs.v
 file copy -force build/flow/6_final.spef $out/baltoro_phs.spef
 file copy -force build/flow/6_final.gds $out/baltoro_phs.gds
+file copy -force build/flow/scan_chains.txt $out/baltoro_phs_scan_chains.txt
 
 # Pin order: edge, then position along it (west and east from south, south and north from west)
 set die [[ord::get_db_block] getDieArea]
