@@ -67,8 +67,31 @@ if {$setup >= 0 && $hold >= $hold_margin && $slew_slack_pct >= $slew_margin_pct}
         }
     }
     global_route -end_incremental
-    detailed_route -output_drc build/flow/reports/eco_drc.rpt -droute_end_iter 64 -verbose 1
+    set report build/flow/reports/[file tail [file rootname $::env(ECO_DB)]]_drc.rpt
+    detailed_route -output_drc $report -droute_end_iter 16 -verbose 1
     puts "eco: $figures before the repair; $rerouted nets routed again"
+
+    # The router can leave a violation that no later pass clears (one M3 spacing through 64 passes).
+    # The nets in each violation lose their wires and are routed again from scratch, twice at most.
+    for {set attempt 1} {$attempt <= 2} {incr attempt} {
+        set file [open $report]
+        set nets [lsort -unique [regexp -all -inline {net:[^ \t\n]+} [read $file]]]
+        close $file
+        global_route -start_incremental
+        set cleared 0
+        foreach source $nets {
+            set net [[ord::get_db_block] findNet [string map {\\ {}} [string range $source 4 end]]]
+            if {$net eq "NULL" || [$net getSigType] in {POWER GROUND} || [$net getWire] eq "NULL"} continue
+            odb::dbWire_destroy [$net getWire]
+            incr cleared
+        }
+        global_route -end_incremental
+        if {$cleared == 0} {
+            break
+        }
+        puts "eco: $cleared nets with violations routed again"
+        detailed_route -output_drc $report -droute_end_iter 16 -verbose 1
+    }
 }
 
 write_db $::env(ECO_DB)
