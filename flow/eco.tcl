@@ -31,7 +31,8 @@ set figures [format "setup %.1f ps, hold %.1f ps, slew %d pins over and %.1f%% w
 if {$setup >= 0 && $hold >= $hold_margin && $slew_slack_pct >= $slew_margin_pct} {
     puts "eco: $figures on the routed database, nothing repaired"
 } else {
-    # Pins and places of every net, to find the nets whose wiring the repair invalidates
+    # Pins and places of every net, to find the nets whose wiring the repair invalidates.
+    # A swap between threshold voltages keeps every pin shape, so the cell's name counts without its Vt.
     proc net_shapes {} {
         set found {}
         foreach net [[ord::get_db_block] getNets] {
@@ -39,13 +40,18 @@ if {$setup >= 0 && $hold >= $hold_margin && $slew_slack_pct >= $slew_margin_pct}
             set pins {}
             foreach iterm [$net getITerms] {
                 set inst [$iterm getInst]
-                lappend pins [$inst getName]/[[$iterm getMTerm] getName]/[[$inst getMaster] getName]/[$inst getLocation]/[$inst getOrient]
+                set footprint [regsub {_(L|R|SL)$} [[$inst getMaster] getName] {}]
+                lappend pins [$inst getName]/[[$iterm getMTerm] getName]/$footprint/[$inst getLocation]/[$inst getOrient]
             }
             dict set found [$net getName] [lsort $pins]
         }
         return $found
     }
     set before [net_shapes]
+    set masters {}
+    foreach inst [[ord::get_db_block] getInsts] {
+        dict set masters [$inst getName] [[$inst getMaster] getName]
+    }
 
     global_route -start_incremental
     repair_design -slew_margin $slew_margin_pct -cap_margin 5
@@ -53,7 +59,29 @@ if {$setup >= 0 && $hold >= $hold_margin && $slew_slack_pct >= $slew_margin_pct}
     unset_dont_use [get_lib_cells */HB*]
     repair_timing -hold -hold_margin $hold_margin
     global_connect
-    detailed_placement
+
+    # Cells that the repair left alone keep their places, so that only new and resized cells move
+    # and few nets lose their wiring; if that cannot be legalized, every cell may move
+    set held {}
+    foreach inst [[ord::get_db_block] getInsts] {
+        set name [$inst getName]
+        if {[$inst getPlacementStatus] eq "PLACED" && [dict exists $masters $name]
+                && [dict get $masters $name] eq [[$inst getMaster] getName]} {
+            $inst setPlacementStatus LOCKED
+            lappend held $inst
+        }
+    }
+    if {[catch {detailed_placement} message]} {
+        puts "eco: placement with [llength $held] cells held failed ($message), so every cell may move"
+        foreach inst $held {
+            $inst setPlacementStatus PLACED
+        }
+        set held {}
+        detailed_placement
+    }
+    foreach inst $held {
+        $inst setPlacementStatus PLACED
+    }
     check_placement -verbose
 
     set rerouted 0
