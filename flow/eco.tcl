@@ -1,5 +1,6 @@
 # Last repairs on the routed database, timed on extracted parasitics; a database that meets timing passes unchanged.
-# The stage runs twice, since the nets that the first round routes again can come out slower than estimated.
+# Two rounds run in the functional mode, since the nets that the first routes again can come out slower
+# than estimated, and a third in the shift mode, whose scan-in hold paths the functional mode does not time.
 source flow/corners.tcl
 set routed $::env(ROUTED_DB)
 read_db $routed
@@ -8,12 +9,12 @@ dont_use_cells
 set_dont_use [get_lib_cells */HB*]
 set flow_scan_free 1
 set ::clock_tree_built 1
-read_sdc sdc/baltoro_phs_func.sdc
+read_sdc sdc/baltoro_phs_$::env(ECO_MODE).sdc
 wire_parasitics
 
 read_spef -corner ss [file rootname $routed].spef
 read_spef -corner ff [file rootname $routed].spef
-timing_summary [file tail [file rootname $routed]]
+timing_summary "[file tail [file rootname $routed]] $::env(ECO_MODE)"
 
 # The repair times its changed nets on estimated wires, which read 19 ps better than their extraction
 # after the incremental route, so setup keeps 20 ps.
@@ -99,7 +100,7 @@ if {$setup >= 0 && $hold >= $hold_margin && $slew_slack_pct >= $slew_margin_pct}
     detailed_route -output_drc $report -droute_end_iter 16 -verbose 1
     puts "eco: $figures before the repair; $rerouted nets routed again"
 
-    # The router can leave a violation that no later pass clears (one M3 spacing through 64 passes).
+    # The router can hold on to a few violations for many passes (one M3 spacing for 23 passes).
     # The nets in each violation lose their wires and are routed again from scratch, twice at most.
     for {set attempt 1} {$attempt <= 2} {incr attempt} {
         set file [open $report]

@@ -133,17 +133,23 @@ $(FLOW)/5_2_detail_route.odb: $(call inputs,$(FLOW)/5_1_global_route.odb flow/de
 	@grep -E "^route:" $(FLOW_LOG)/5_2_detail_route.log || true
 
 # Last repairs on the routed database
-# Two ECO rounds, each timed on its own extraction of the database before it
+# ECO rounds, each timed on its own extraction of the database before it: two in the functional mode,
+# then one in the shift mode
 eco: $(FLOW)/5_3_eco.odb
 $(FLOW)/5_3_eco_1.odb: $(call inputs,$(FLOW)/5_2_detail_route.odb flow/extract.tcl flow/eco.tcl $(ROUTED_COMMON)) $(call settings,eco)
 	$(call stage,5_3_extract_1,ROUTED_DB=$(FLOW)/5_2_detail_route.odb $(OPENROAD_RUN) flow/extract.tcl)
-	$(call stage,5_3_eco_1,ROUTED_DB=$(FLOW)/5_2_detail_route.odb ECO_DB=$@ $(OPENROAD_RUN) flow/eco.tcl)
+	$(call stage,5_3_eco_1,ROUTED_DB=$(FLOW)/5_2_detail_route.odb ECO_DB=$@ ECO_MODE=func $(OPENROAD_RUN) flow/eco.tcl)
 	@grep -E "^(eco|timing):" $(FLOW_LOG)/5_3_eco_1.log || true
 
-$(FLOW)/5_3_eco.odb: $(call inputs,$(FLOW)/5_3_eco_1.odb flow/extract.tcl flow/eco.tcl $(ROUTED_COMMON)) $(call settings,eco)
+$(FLOW)/5_3_eco_2.odb: $(call inputs,$(FLOW)/5_3_eco_1.odb flow/extract.tcl flow/eco.tcl $(ROUTED_COMMON)) $(call settings,eco)
 	$(call stage,5_3_extract_2,ROUTED_DB=$(FLOW)/5_3_eco_1.odb $(OPENROAD_RUN) flow/extract.tcl)
-	$(call stage,5_3_eco_2,ROUTED_DB=$(FLOW)/5_3_eco_1.odb ECO_DB=$@ $(OPENROAD_RUN) flow/eco.tcl)
+	$(call stage,5_3_eco_2,ROUTED_DB=$(FLOW)/5_3_eco_1.odb ECO_DB=$@ ECO_MODE=func $(OPENROAD_RUN) flow/eco.tcl)
 	@grep -E "^(eco|timing):" $(FLOW_LOG)/5_3_eco_2.log || true
+
+$(FLOW)/5_3_eco.odb: $(call inputs,$(FLOW)/5_3_eco_2.odb flow/extract.tcl flow/eco.tcl sdc/baltoro_phs_shift.sdc $(ROUTED_COMMON)) $(call settings,eco)
+	$(call stage,5_3_extract_3,ROUTED_DB=$(FLOW)/5_3_eco_2.odb $(OPENROAD_RUN) flow/extract.tcl)
+	$(call stage,5_3_eco_3,ROUTED_DB=$(FLOW)/5_3_eco_2.odb ECO_DB=$@ ECO_MODE=shift $(OPENROAD_RUN) flow/eco.tcl)
+	@grep -E "^(eco|timing):" $(FLOW_LOG)/5_3_eco_3.log || true
 
 fill: $(FLOW)/5_4_fill.odb
 $(FLOW)/5_4_fill.odb: $(call inputs,$(FLOW)/5_3_eco.odb flow/fill.tcl $(OPENROAD_COMMON)) $(call settings,fill)
@@ -184,7 +190,7 @@ checks: $(FLOW)/3_3_place.odb
 # The same on the routed database, with every netlist the flow wrote
 checks-final: $(FLOW)/6_final.odb
 	python3 scripts/cell_audit.py $(FLOW)/1_synth.v $(FLOW)/2_1_floorplan.v $(FLOW)/3_3_place.v \
-		$(FLOW)/4_1_cts.v $(FLOW)/4_2_shift_hold.v $(FLOW)/5_1_global_route.v $(FLOW)/5_2_detail_route.v $(FLOW)/5_3_eco_1.v $(FLOW)/5_3_eco.v $(FLOW)/6_final.v
+		$(FLOW)/4_1_cts.v $(FLOW)/4_2_shift_hold.v $(FLOW)/5_1_global_route.v $(FLOW)/5_2_detail_route.v $(FLOW)/5_3_eco_1.v $(FLOW)/5_3_eco_2.v $(FLOW)/5_3_eco.v $(FLOW)/6_final.v
 	python3 scripts/slvt_share.py $(FLOW)/6_final.v
 	$(OPENROAD_RUN) -python scripts/floorplan_check.py $(FLOW)/6_final.odb $(FLOW)/scan_chains.txt
 
