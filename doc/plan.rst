@@ -435,6 +435,16 @@ analysis takes 3 mW for each of the twelve 1R1W macros and 4 mW for the handler 
 40 mW in all, plus the standard cells at the activity of ``+test=workload``. The pending
 row is the densest load, so the strap pitch is chosen for the drop over it.
 
+The M8 and M9 straps are 1.6 um wide at a pitch of 10.8 um, the pitch of the M7 pairs.
+Sign-off feeds the grid at the M9 straps, so the current of a macro climbs to the nearest
+M8 strap and runs along it to an M9 crossing. At the first pitch of 21.6 um the M8 strap
+over the pending row carried up to 6 mA over a 10 um span, which at 0.4 ohm per square
+is about 7 mV, and the row read 3.52% on VDD (run 09). Halving the pitch halves both the
+span and the current of each strap. The same routed database with only the grid
+rebuilt at 10.8 um read 1.87% on VDD and 1.92% on VSS, and the block rebuilt with it
+reads 1.88% and 1.78% (run 10). That leaves about 1% of the limit to the chip's grid
+above the block.
+
 Timing budgets
 --------------
 

@@ -11,3 +11,4 @@ run,record,num_cores,stage_reached,wns_ps,tns_ns,hold_ps,overflow,drc,cell_area_
 10,07_first_signoff.rst,48,ECO fill GDS sign-off,-18.6,-1.89,-126.6,0,0,6978,51826,sign-off FAIL: 26 rail shorts to macros; 16 scan ports unbuffered; shift removal and hold at reset synchronizers; IR 2.93%
 11,08_fixed_flow.rst,48,global route (run continues),29.7,0.0,9.9,0,,,52525,clean rebuild by flow-signoff with the sign-off fixes; global-route estimate
 12,09_signoff_32_cores.rst,32,ECO fill GDS sign-off,0.5,0.0,3.8,0,0,6809.4,49447,sign-off FAIL: rtl (register names), ir 3.52%, slew 2 pins 3 ps over, structure dsp_core[5] (allowed since); slack passed
+13,10_clean_make_signoff.rst,32,make signoff from a clean clone,-1.6,-0.004,-8.2,0,0,6878.5,49702,sign-off FAIL: setup 4 endpoints (free map); shift hold at scan_in[3]; 1 clock pin 76.5 ps at TT; 1 slew pin; rtl and ir pass (VDD 1.88%)
