@@ -23,13 +23,15 @@ set hold_margin 5
 set setup [sta::time_sta_ui [sta::worst_slack_cmd max]]
 set hold [sta::time_sta_ui [sta::worst_slack_cmd min]]
 
-# Slew is repaired to 5% under the limit, and a round starts when any pin is closer than that
+# Slew is repaired to 5% under the limit, but a round starts only for a pin within 1% of it: a round
+# that only adds slew margin routes nets again, and one such round cost 17 ps of setup
 set slew_margin_pct 5
+set slew_trigger_pct 1
 set slew_slack_pct [expr {100.0 * [sta::max_slew_check_slack_limit]}]
 set slew_over [sta::max_slew_violation_count]
 set figures [format "setup %.1f ps, hold %.1f ps, slew %d pins over and %.1f%% worst margin" \
     $setup $hold $slew_over $slew_slack_pct]
-if {$setup >= 0 && $hold >= $hold_margin && $slew_slack_pct >= $slew_margin_pct} {
+if {$setup >= 0 && $hold >= $hold_margin && $slew_slack_pct >= $slew_trigger_pct} {
     puts "eco: $figures on the routed database, nothing repaired"
 } else {
     # Pins and places of every net, to find the nets whose wiring the repair invalidates.
