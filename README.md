@@ -11,7 +11,7 @@ the thresholds, the hash seed, the handler table and the counters.
 The block is one flat level, `baltoro_phs`, on ASAP7 with the yield-approved cell list, at
 833 MHz (1.20 ns), with 13 SRAM macros on an L-shaped outline, full scan and clock gating.
 
-![Routed layout at 32 cores](runs/pictures/09_final_32_cores.png)
+![Routed layout at 32 cores](runs/pictures/12_final.png)
 
 ## Targets and results
 
@@ -21,18 +21,20 @@ open item stands in signoff/pending.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Clock, `clk` at SS (0.63 V, 100 C), 5% OCV | 1.20 ns, setup met | setup +0.5 ps, hold +3.8 ps, every mode and corner | sign-off, record 09 |
-| Sustained dispatch rate | at least 400 Gb/s | 424.1 Gb/s (three-packet messages, all payloads held) | bench `+test=workload`, record 09 |
+| Setup, `clk` at SS (0.63 V, 100 C), 5% OCV, both modes | met | +7.0 ps | sign-off, record 12 |
+| Hold at SS and FF, both modes | met | -1.8 ps at one scan-in path, -0.3 ps at one input (open) | sign-off, record 12 |
+| Sustained dispatch rate | at least 400 Gb/s | 424.1 Gb/s (three-packet messages, all payloads held) | bench `+test=workload`, record 12 |
 | One long message at line rate during its header handler | at least 400 Gb/s | 454.9 Gb/s | bench `+test=long_message` |
 | Latency, accepted payload to `dsp_valid` | at most 8 cycles | 7 cycles | bench `+test=latency` |
-| Placed cells | about 48,000 | 49,447 (`NUM_CORES` 32) | sign-off, record 09 |
-| Excluded cells in any netlist | none | none, from synthesis to the final netlist | own audit, record 09 |
-| SLVT share | at most 28% | 2.2% (1,073 of 49,447 cells) | own check on the final netlist, record 09 |
-| Static IR drop per rail | at most 3% | 3.52% on VDD (open) | sign-off, record 09 |
-| Slew, capacitance, fanout | Liberty and SDC limits | 2 pins 3 ps over 320 ps (open) | sign-off, record 09 |
-| Final netlist against the RTL | proved | 1,569 registers unproved (open) | sign-off, record 09 |
-| DRC, LVS, routing, grid, placement, macros | clean | clean | sign-off, record 09 |
-| Power of the workload | | 115.4 mW | sign-off, record 09 |
+| Placed cells | about 48,000 | 49,663 (`NUM_CORES` 32) | sign-off, record 12 |
+| Excluded cells in any netlist | none | none, from synthesis to the final netlist | own audit, records 10 and 12 |
+| SLVT share | at most 28% | 2.1% (1,025 of 49,663 cells) | own check on the final netlist, record 12 |
+| Static IR drop per rail | at most 3% | 1.88% VDD, 1.77% VSS | sign-off, record 12 |
+| Slew, capacitance, fanout | Liberty and SDC limits | met | sign-off, record 12 |
+| Clock slew | 60 ps | 74.7 ps at one of 8,802 clock pins at TT (open) | sign-off, record 12 |
+| Final netlist against the RTL | proved | 28,878 of 28,879 points proved, one on random cycles | sign-off, record 12 |
+| DRC, LVS, routing, grid, placement, macros, equivalence, gate simulation | clean | clean | sign-off, record 12 |
+| Power of the workload | | 115.7 mW | sign-off, record 12 |
 | Outline (L, at the 53% start utilization) | 1.4:1 box, notch 40% x 45% | 188.352 x 134.460 um box, notch 75.168 x 60.480 um, L of 20,779.6 um2 | floorplan, record 09 |
 
 ## Using it
@@ -55,7 +57,9 @@ Other targets:
 | `make model` | protocol models of the held-descriptor rules (rumur), outside CI |
 | `make bench` | sign-off checks lock, design and bench |
 | `make flow-all` | the whole flow to `build/flow/6_final.gds` |
-| `make flow-signoff` | the flow from a clean build to GDS, then every sign-off check and the own scripts |
+| `make flow-signoff` | the flow from a clean build to GDS and the hand-off views, then every sign-off check and the own scripts |
+| `make signoff` | `flow-signoff`, then the four-state and scan shift simulations on the final build |
+| `make handoff` | GDS, abstract LEF, netlist, SPEF, timing models at SS, TT and FF, SDC of both modes, pin order and scan chains in `build/handoff` (see doc/integration.rst) |
 | `make xcheck`, `make scan-sim` | the four-state reset simulation, the scan shift simulation |
 
 Tools: the `signoff` command (sign-off of this project; only SIGNOFF PASS is signed off),
@@ -76,7 +80,7 @@ rumur for `make model`, and the ASAP7 platform of OpenROAD-flow-scripts in `$FLO
 | `scripts/` | own checks: cell-list audit, SLVT share, floorplan and scan rules |
 | `tests/` | CI steps, four-state and scan shift simulations, bad inputs in `tests/cases/` |
 | `signoff/` | sign-off configuration, locked limits and the pending list |
-| `doc/` | plan, interface, pipeline micro-architecture, protocol models, design review |
+| `doc/` | plan, interface, pipeline micro-architecture, protocol models, design review, integration notes |
 | `runs/` | run table, run records, layout pictures and report excerpts |
 
 ## Closed and open
@@ -97,21 +101,30 @@ Closed:
   their bars (29 of 30 and 20 of 20 caught).
 - The flow from synthesis to GDS, with scan (eight chains, flushed by the scan shift
   simulation), clock gating, a clock tree on x4-and-up buffers only, routing on M1 to M7,
-  fill and GDS from KLayout; setup and hold met in both modes at SS, TT and FF in
-  sign-off.
+  fill and GDS from KLayout, two functional ECO rounds and a shift-mode round; setup met in
+  both modes at every corner in sign-off.
+- Static IR drop (1.88% on VDD with M8 and M9 at 10.8 um), the final netlist against the
+  RTL (register arrays keep their word names in synthesis), and slew, capacitance and
+  fanout.
+- Hand-off views (`make handoff`) and the integration notes (doc/integration.rst).
 
-Open (signoff/pending):
+Open (signoff/pending), from record 12:
 
-- Static IR drop on VDD, 3.52% against 3%, at the pending row.
-- Slew at two pins, 3 ps over the limit, for an ECO stage on the routed database.
-- The comparison of the final netlist with the RTL, which leaves registers unmatched for a
-  cause not yet found; the netlist passes equivalence with synthesis and the bench on
-  both netlists.
+- Hold at two endpoints, 0.3 ps (`in_desc[47]` at FF) and 1.8 ps (`scan_in[3]` in the
+  shift mode at SS), which the ECO rounds read as met on their own extraction.
+- Clock slew of 74.7 ps against 60 ps at one dispatch-queue clock pin at TT; it stands in
+  runs 10 to 12 alike, so it comes from the clock tree, and its cause is not traced.
+- The sign-off record figures, which moved with the grid, synthesis and ECO changes.
 - Known weaknesses: one mutant survives (the pool-push bound in the pending store, which
   the two-entry reservation makes unreachable, so no test can catch it); the macros have
   typical-only Liberty views, so paths through them, their power and the IR drop are
-  estimates; the clock tree and hold repair add 23% to the synthesized cells, mostly hold
-  buffers on macro inputs and scan links.
+  estimates; the worst setup paths run from the pending store's decoded entry index
+  through four levels of fanout buffers to the 1,024-bit free map; the four-state
+  simulation of the synthesized netlist shows an unknown `dsp_core` on its two
+  dispatches (a data output, so the check passes; not traced).
 
-The block is not signed off. The figures above come from commit 5bd3e74 and the runs
-named; the README and run records after it change no design file.
+`make signoff` ran whole from a clean clone once (record 10, 2 h 48 min). Records 11 and
+12 rerun the ECO on that build with the ECO changes that it called for. The lock check is
+not applicable in a clone without the locked limits beside it.
+
+The block is not signed off.
