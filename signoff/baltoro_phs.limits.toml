@@ -96,3 +96,8 @@ min = 400.0
 [[goal]]
 figure = "bench_dispatch_latency_cycles"
 max = 8.0
+
+# Outline fixed at RTL freeze: bounding box of the L, 188.352 by 134.460 um
+[[goal]]
+figure = "die_area_um2"
+max = 25326.0
