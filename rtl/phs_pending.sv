@@ -59,12 +59,14 @@ module phs_pending
   logic [1023:0] free_map;
   logic [31:0]   group_free;
   logic [4:0]    search_group;
+  logic [31:0]   search_select;
   logic          search_valid;
   logic [31:0]   search_bits;
   logic          found;
   logic [4:0]    found_bit;
   logic [9:0]    found_entry;
   logic          pool_push;
+  logic          pool_room;
 
   assign search_bits = free_map[32 * search_group +: 32];
 
@@ -81,19 +83,56 @@ module phs_pending
 
   assign found_entry = {search_group, found_bit};
 
-  phs_bit_map #(
-    .GROUPS(32),
-    .SETS(2),
-    .RESET_VALUE({{1023{1'b1}}, 1'b0})
-  ) u_free_map (
-    .clk(clk),
-    .rst(rst),
-    .set_valid({free_second_valid, free_first_valid}),
-    .set_index({free_second_entry, free_first_entry}),
-    .clear_valid(pool_push),
-    .clear_index(found_entry),
-    .flags(free_map)
-  );
+  // Clear and set masks. The searched group is also kept one-hot, and each group finds its own
+  // lowest free bit, so the clear of the pushed entry needs no 1,024-bit select and decode.
+  // Freed entries are decoded into registers and set a cycle later, away from the update
+  // stage's paths. An entry freed a cycle late only reaches the pool a cycle late.
+  logic [1023:0] clear_mask;
+  logic [31:0]   lowest_bit [32];
+
+  for (genvar group = 0; group < 32; group++) begin : g_clear
+    always_comb begin
+      logic below;
+      below = 1'b0;
+      for (int bit_index = 0; bit_index < 32; bit_index++) begin
+        lowest_bit[group][bit_index] = free_map[32 * group + bit_index] && !below;
+        below = below || free_map[32 * group + bit_index];
+      end
+    end
+
+    assign clear_mask[32 * group +: 32] = search_select[group] && pool_room ? lowest_bit[group] : 32'b0;
+  end
+
+  logic [31:0]   set_group [2];
+  logic [31:0]   set_bit [2];
+  logic [1023:0] set_mask;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      set_group[0] <= 32'b0;
+      set_group[1] <= 32'b0;
+    end else begin
+      set_group[0] <= free_first_valid ? 32'b1 << free_first_entry[9:5] : 32'b0;
+      set_group[1] <= free_second_valid ? 32'b1 << free_second_entry[9:5] : 32'b0;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    set_bit[0] <= 32'b1 << free_first_entry[4:0];
+    set_bit[1] <= 32'b1 << free_second_entry[4:0];
+  end
+
+  for (genvar group = 0; group < 32; group++) begin : g_set
+    assign set_mask[32 * group +: 32] = (set_group[0][group] ? set_bit[0] : 32'b0) | (set_group[1][group] ? set_bit[1] : 32'b0);
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      free_map <= {{1023{1'b1}}, 1'b0};
+    end else begin
+      free_map <= (free_map & ~clear_mask) | set_mask;
+    end
+  end
 
   // Group search, a cycle ahead of the bit search
   logic [4:0] lowest_group;
@@ -127,7 +166,8 @@ module phs_pending
   logic [4:0] pool_after_take;
 
   assign pool_after_take = pool_count - 5'(pool_take);
-  assign pool_push = search_valid && found && pool_after_take < 5'(POOL);
+  assign pool_room = search_valid && pool_after_take < 5'(POOL);
+  assign pool_push = pool_room && found;
   assign pool_count_next = pool_after_take + 5'(pool_push);
   assign pool_first = pool[0];
   assign pool_second = pool[1];
@@ -136,9 +176,11 @@ module phs_pending
     if (rst) begin
       search_valid <= 1'b0;
       search_group <= 5'd0;
+      search_select <= 32'b1;
     end else begin
       search_valid <= any_group && pool_count_next < 5'(POOL - 1);
       search_group <= lowest_group;
+      search_select <= 32'b1 << lowest_group;
     end
   end
 
