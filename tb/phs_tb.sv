@@ -1259,6 +1259,8 @@ module phs_tb;
   // payloads in between the header-dones.
   task automatic test_s4_overflow();
     bit [23:0] id;
+    bit [23:0] ids[512];
+    longint start;
     power_up();
     time_header = 20;
     time_payload = 20;
@@ -1301,6 +1303,42 @@ module phs_tb;
         hold_header.delete(id);
       end
     end
+    wait_idle(40, 8000, "s4_overflow completion releases");
+
+    // every handle releases a held payload, and a second payload of each message comes four
+    // cycles after its header-done, while many releases still wait. A message then keeps
+    // three entries, so the 512 lists do not fit the store at once and ways 0 and 1 go first.
+    for (int handle = 0; handle < 512; handle++) begin
+      ids[handle] = id_for_set(17'h03800 + 17'((handle / 128) * 1111), 7'(handle), 17'd0);
+      hold_header[ids[handle]] = 1;
+      send_header(ids[handle], handle % 4);
+    end
+    wait_idle(40, 8000, "s4_overflow every handle again");
+    for (int handle = 0; handle < 512; handle++) begin
+      if (dispatch_log[find_dispatch(ids[handle], KIND_HEADER)].ctx != 9'(handle)) begin
+        fail($sformatf("s4_overflow: message %h got handle %h, expected %h", ids[handle],
+                       dispatch_log[find_dispatch(ids[handle], KIND_HEADER)].ctx, 9'(handle)));
+      end
+    end
+    for (int first = 0; first < 512; first += 256) begin
+      for (int handle = first; handle < first + 256; handle++) send_payload(ids[handle]);
+      wait_idle(40, 4000, "s4_overflow payloads held");
+      start = cycle + 4;
+      for (int handle = first; handle < first + 256; handle++) begin
+        void'(release_held(ids[handle], KIND_HEADER, -1, 1, start + handle - first));
+        hold_header.delete(ids[handle]);
+        send_payload(ids[handle], start + handle - first + 4);
+      end
+      wait_idle(40, 8000, "s4_overflow payload releases");
+      for (int handle = first; handle < first + 256; handle++) begin
+        if (count_dispatches(ids[handle], KIND_PAYLOAD) != 2) begin
+          fail($sformatf("s4_overflow: handle %h dispatched %0d of 2 payloads", 9'(handle),
+                         count_dispatches(ids[handle], KIND_PAYLOAD)));
+        end
+        send_completion(ids[handle]);
+      end
+      wait_idle(40, 4000, "s4_overflow payload completions");
+    end
     check_drained("s4_overflow");
   endtask
 
@@ -1312,6 +1350,9 @@ module phs_tb;
     longint stalled;
     longint start;
     longint first_fill;
+    longint start_fill;
+    longint expected;
+    int messages;
     power_up();
     time_header = 20;
     time_payload = 10;
@@ -1355,12 +1396,44 @@ module phs_tb;
     send_completion(id);
     send_completion(other);
     wait_idle(40, 4000, "pending_full first fill");
+
+    // Lists of one, two and then three payloads fill the store. Each completion comes after
+    // its payload handlers have ended, so it is dispatched at once and the entry that its
+    // list kept as the tail comes back.
+    for (int length = 1; length <= 3; length++) begin
+      messages = 1000 / (length + 1);
+      expected = transfers_in + messages * (length + 1);
+      for (int message = 0; message < messages; message++) begin
+        id = id_for_set(17'h05800 + 17'(4 * length + message / 128), 7'(message), 17'd0);
+        hold_header[id] = 1;
+        send_header(id, message % 4);
+        for (int payload = 0; payload < length; payload++) send_payload(id);
+      end
+      wait_accepted(expected, 6000, $sformatf("pending_full lists of %0d", length));
+      wait_idle(40, 8000, "pending_full lists held");
+      for (int message = 0; message < messages; message++) begin
+        id = id_for_set(17'h05800 + 17'(4 * length + message / 128), 7'(message), 17'd0);
+        void'(release_held(id, KIND_HEADER, -1, 1, cycle + 2 + message));
+        hold_header.delete(id);
+      end
+      wait_idle(40, 8000, "pending_full lists released");
+      for (int message = 0; message < messages; message++) begin
+        id = id_for_set(17'h05800 + 17'(4 * length + message / 128), 7'(message), 17'd0);
+        if (count_dispatches(id, KIND_PAYLOAD) != length) begin
+          fail($sformatf("pending_full: message %h dispatched %0d of %0d payloads", id, count_dispatches(id, KIND_PAYLOAD), length));
+        end
+        send_completion(id);
+      end
+      wait_idle(40, 8000, "pending_full lists ended");
+    end
+
     // every entry came back: a second fill holds as many
     id = 24'h530003;
     hold_header[id] = 1;
     send_header(id, 3);
     for (int payload = 0; payload < 1100; payload++) send_payload(id);
     first_fill = accepted;
+    start_fill = transfers_in + 1;
     accepted = transfers_in;
     stalled = 0;
     start = cycle;
@@ -1374,7 +1447,7 @@ module phs_tb;
       end
       if (cycle - start > 6000) fail("pending_full: the input never stopped on the second fill");
     end
-    accepted = transfers_in - 1125;
+    accepted = transfers_in - start_fill;
     if (accepted != first_fill) fail($sformatf("pending_full: the second fill held %0d payloads, the first %0d", accepted, first_fill));
     void'(release_held(id, KIND_HEADER, -1, 1, cycle + 2));
     hold_header.delete(id);
