@@ -1,7 +1,7 @@
 # Physical flow of baltoro_phs; included by the top Makefile, run from the project root
 FLOW := build/flow
 FLOW_LOG := $(FLOW)/log
-FLOW_THREADS := 4
+FLOW_THREADS := 8
 OPENROAD_RUN := openroad -no_init -threads $(FLOW_THREADS) -exit
 RTL_FILES ?= $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
 NUM_CORES ?=
@@ -48,7 +48,7 @@ $(STAMP)/synth_parameters.txt: FORCE
 	@echo "NUM_CORES=$(NUM_CORES)" > $@.new; if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 
 .PHONY: lib synth synth-units floorplan pdn taps scan-swap global-place scan-stitch place place-report \
-	cts global-route detail-route eco fill final gds handoff flow-all ci-flow flow-clean checks checks-final check-fails flow-signoff
+	cts global-route detail-route eco fill final gds handoff final-timing flow-all ci-flow flow-clean checks checks-final check-fails flow-signoff
 
 # Every OpenROAD stage reads the settings and the libraries
 OPENROAD_COMMON := flow/libs.tcl
@@ -60,7 +60,7 @@ $(FLOW)/lib/removed.txt: $(call inputs,flow/cell_list.py)
 	@grep -c . $(FLOW)/lib/removed.txt | sed 's/^/cells removed: /'
 
 synth: $(FLOW)/1_synth.v
-$(FLOW)/1_synth.v: $(call inputs,$(FLOW)/lib/removed.txt flow/synth.tcl $(RTL_FILES) design.json) \
+$(FLOW)/1_synth.v: $(call inputs,$(FLOW)/lib/removed.txt flow/synth.tcl flow/reset_gate_map.v $(RTL_FILES) design.json) \
 		$(call settings,synth) $(STAMP)/synth_parameters.txt
 	@test -n "$(RTL_FILES)" || { echo "synth: design.json lists no RTL files"; exit 1; }
 	$(call stage,1_synth,RTL_FILES="$(RTL_FILES)" NUM_CORES="$(NUM_CORES)" SYNTH_HIERARCHY=0 yosys -c flow/synth.tcl)
@@ -181,6 +181,15 @@ build/handoff/baltoro_phs_pin_order.txt: $(call inputs,$(HANDOFF_INPUTS)) $(call
 
 flow-all: gds handoff
 
+# The final database timed as the ECO rounds time it, in each mode, beside sign-off's figures
+final-timing: $(FLOW)/reports/final_timing.done
+$(FLOW)/reports/final_timing.done: $(call inputs,$(FLOW)/6_final.odb flow/final_timing.tcl sdc/baltoro_phs_shift.sdc $(ROUTED_COMMON))
+	@rm -f $(FLOW)/reports/final_hold_func.txt $(FLOW)/reports/final_hold_shift.txt
+	$(call stage,6_3_timing_func,FLOW_MODE=func $(OPENROAD_RUN) flow/final_timing.tcl)
+	$(call stage,6_3_timing_shift,FLOW_MODE=shift $(OPENROAD_RUN) flow/final_timing.tcl)
+	@grep -h "^timing:" $(FLOW_LOG)/6_3_timing_func.log $(FLOW_LOG)/6_3_timing_shift.log
+	@touch $@
+
 # Own checks on what the flow produced
 checks: $(FLOW)/3_3_place.odb
 	python3 scripts/cell_audit.py $(FLOW)/1_synth.v $(FLOW)/2_1_floorplan.v $(FLOW)/3_3_place.v
@@ -213,6 +222,7 @@ flow-signoff:
 	@status=0; \
 	signoff run signoff/baltoro_phs.toml -j $(FLOW_THREADS) --out build/signoff_full || status=1; \
 	$(MAKE) checks-final check-fails || status=1; \
+	$(MAKE) final-timing || status=1; \
 	exit $$status
 
 flow-clean:

@@ -56,6 +56,44 @@ foreach cell [split [string trim [read $file]] "\n"] {
     lappend dont_use -dont_use $cell
 }
 close $file
+
+# Reset gates of register arrays
+# A reset that reaches the flop only through abc logic can come out as s & !s, which is 0 in
+# silicon and stays X in a four-state simulation, so reset never clears the flop there.
+dfflegalize -cell {$_DFF_P_} 01 -cell {$_DFF_PN0_} 01 -cell {$_DFFE_PP_} 01 \
+    -cell {$_SDFF_PP?_} 01 -cell {$_SDFFE_PP?P_} 01 -cell {$_SDFFCE_PP?P_} 01
+dffunmap {t:$_DFFE_PP_}
+
+# Register arrays reach here as plain flops, because the reset is the innermost of their
+# write muxes. A flop whose next state is constant while a reset is held gets that reset
+# back, through a gate cell in front of the flop that abc cannot restructure.
+set reset_flops {}
+foreach reset {clk_rst apb_rst} {
+    design -save unreset
+    connect -unset $reset
+    connect -set $reset 1'1
+    opt_expr
+    opt_clean
+    tee -q -o $out/reset_flops.txt dump {t:$_DFF_P_}
+    design -load unreset
+    set file [open $out/reset_flops.txt]
+    set cell {}
+    foreach line [split [read $file] "\n"] {
+        if {[regexp {^\s*cell \$_DFF_P_ (\S+)$} $line -> name]} {
+            set cell $name
+        } elseif {$cell ne {} && [regexp {^\s*connect \\D 1'([01])$} $line -> value]} {
+            lappend reset_flops $cell $reset $value
+        }
+    }
+    close $file
+}
+foreach {cell reset value} $reset_flops {
+    chtype -set "\\reset_gated_flop_$value" baltoro_phs/[string range $cell 1 end]
+    connect -port $cell R $reset
+}
+techmap -map flow/reset_gate_map.v -D RESET_AND=AND2x2_ASAP7_75t_$vt -D RESET_OR=OR2x2_ASAP7_75t_$vt
+techmap
+opt_clean
 dfflibmap -liberty $seq_lib {*}$dont_use
 opt
 

@@ -1,6 +1,6 @@
 #!/usr/bin/env bash
 # Four-state reset check in Icarus: xcheck_tb on the RTL and on the synthesized netlist,
-# or with 'bad' on the bad case in tests/cases, which must be caught
+# or with 'bad' on the bad cases in tests/cases, each of which must be caught
 set -uo pipefail
 cd "$(dirname "$0")/../.."
 
@@ -48,21 +48,29 @@ simulate() {
 }
 
 if [ "$mode" = "bad" ]; then
-    bad=tests/cases/xcheck_unreset_ready.v
-    [ -f "$bad" ] || missing "$bad"
-    if ! iverilog -g2012 -o "$out/bad.vvp" -s xcheck_tb tests/xcheck/xcheck_tb.sv "$bad" >"$out/bad_compile.log" 2>&1; then
-        echo "FAIL  bad case does not compile, see $out/bad_compile.log"
-        failed=$((failed + 1))
-        finish
-    fi
-    # the bad case must be caught
-    if simulate bad "$out/bad.vvp"; then
-        echo "FAIL  the bad case passed the check"
-        failed=$((failed + 1))
-    else
-        echo "pass  the bad case was caught"
-        passed=$((passed + 1))
-    fi
+    # Each bad case must be caught by the check that it targets
+    while read -r name expected; do
+        bad=tests/cases/$name.v
+        [ -f "$bad" ] || missing "$bad"
+        if ! iverilog -g2012 -o "$out/$name.vvp" -s xcheck_tb tests/xcheck/xcheck_tb.sv "$bad" >"$out/${name}_compile.log" 2>&1; then
+            echo "FAIL  $name does not compile, see $out/${name}_compile.log"
+            failed=$((failed + 1))
+            continue
+        fi
+        if simulate "$name" "$out/$name.vvp"; then
+            echo "FAIL  $name passed the check"
+            failed=$((failed + 1))
+        elif grep -q "XCHECK FAIL.*$expected" "$out/$name.log"; then
+            echo "pass  $name was caught"
+            passed=$((passed + 1))
+        else
+            echo "FAIL  $name was not caught on $expected"
+            failed=$((failed + 1))
+        fi
+    done <<'CASES'
+xcheck_unreset_ready cmp_ready x
+xcheck_unreset_core dsp_core
+CASES
     finish
 fi
 

@@ -103,6 +103,10 @@ module xcheck_tb;
       fail($sformatf("in_ready %b cmp_ready %b dsp_valid %b apb_pready %b apb_pslverr %b scan_out %b",
                      in_ready, cmp_ready, dsp_valid, apb_pready, apb_pslverr, scan_out));
     end
+    // dsp_core steers the dispatch in the cluster fabric, so it counts as a control output
+    if (dsp_valid === 1'b1 && (^dsp_core) === 1'bx) begin
+      fail($sformatf("dsp_core %b unknown with dsp_valid", dsp_core));
+    end
     if (dsp_valid === 1'b1 && (^{dsp_desc, dsp_ctx, dsp_handler, dsp_window}) === 1'bx) begin
       fail($sformatf("dispatch fields unknown with dsp_valid: ctx %b desc %h handler %h window %h",
                      dsp_ctx, dsp_desc, dsp_handler, dsp_window));
@@ -202,13 +206,6 @@ module xcheck_tb;
     cmp_valid = 1'b0;
   endtask
 
-  // The synthesized netlist folds the synchronous reset of some core-load and cluster-sum
-  // bits into their increment logic as !(Q | !Q), which four-state simulation cannot
-  // resolve. Those bits and the dispatched core number then stay unknown here, although the
-  // reset clears them from any starting value. The core is therefore reported and not
-  // failed, and the done events carry core 0, which the pick rule gives to both dispatches.
-  int unknown_cores = 0;
-
   task automatic wait_dispatch(output logic [127:0] desc, output logic [5:0] core, output logic [8:0] ctx);
     int waited;
     waited = 0;
@@ -221,12 +218,8 @@ module xcheck_tb;
     desc = dsp_desc;
     core = dsp_core;
     ctx = dsp_ctx;
-    if ((^core) === 1'bx) begin
-      $display("xcheck: note, dsp_core %b with dsp_valid at %0.1f ns", core, $realtime);
-      unknown_cores++;
-    end else if (core != 6'd0) begin
-      fail($sformatf("dispatch to core %0d, the pick rule gives core 0", core));
-    end
+    if ((^core) === 1'bx) fail($sformatf("dsp_core %b unknown with dsp_valid", core));
+    if (core != 6'd0) fail($sformatf("dispatch to core %0d, the pick rule gives core 0", core));
   endtask
 
   // Resets, then one message: header, header-done, completion, handler-done
@@ -289,8 +282,8 @@ module xcheck_tb;
       fail($sformatf("STATUS %h after the message, expected ready, idle and no context", value));
     end
 
-    $display("xcheck: %0d samples of every 1-bit output, none unknown (resets released %0s); %0d of 2 dispatches with an unknown core",
-             samples, release_order, unknown_cores);
+    $display("xcheck: %0d samples of every 1-bit output, none unknown, 2 dispatches to core 0 (resets released %0s)",
+             samples, release_order);
     $display("XCHECK PASS");
     $finish;
   end
