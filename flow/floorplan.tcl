@@ -37,18 +37,11 @@ foreach inst [$block getInsts] {
     set cell_area [expr {$cell_area + [$master getWidth] * [$master getHeight] / double($dbu * $dbu)}]
 }
 
-# L outline: the largest die whose core L holds the area at the start utilization.
-# The die is W by W / aspect with its north-east corner removed; the core is the die inset by the margin.
-set target [expr {($cell_area + $macro_area) / $start_utilization}]
+# L outline, fixed at RTL freeze: the die is W by W / aspect with its north-east corner removed,
+# and the core is the die inset by the margin. W was sized then as the largest die whose core L
+# holds the cells and macros at the start utilization; it no longer follows the cell area.
 set margin $core_margin_um
-set low 10.0
-set high 2000.0
-while {$high - $low > 0.01} {
-    set width [expr {($low + $high) / 2}]
-    set height [expr {$width / $aspect_ratio}]
-    set area [expr {($width - 2 * $margin) * ($height - 2 * $margin) - $notch_width_fraction * $width * $notch_height_fraction * $height}]
-    if {$area < $target} { set low $width } else { set high $width }
-}
+set width $frozen_die_width_um
 set die_width [snap $width 0.432]
 set die_height [snap [expr {$width / $aspect_ratio}] 0.54]
 set notch_x [snap [expr {(1 - $notch_width_fraction) * $die_width}] 0.432]

@@ -1,7 +1,7 @@
 # Flow settings of baltoro_phs, by stage; the stage scripts and the placed-design check read them
 
 # Every tool
-set threads 4
+set threads 8
 set lib_dir build/flow/lib
 set kit_dir $::env(FLOW_HOME)/platforms/asap7
 set clock_period_ps 1200
@@ -12,6 +12,7 @@ set abc_delay_ps 1000
 
 # Floorplan
 set start_utilization 0.53
+set frozen_die_width_um 188.352
 set aspect_ratio 1.4
 set notch_width_fraction 0.40
 set notch_height_fraction 0.45
