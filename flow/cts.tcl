@@ -43,8 +43,10 @@ puts "clock: [llength $macro_clock_pins] macro clock pins taken off the clock ne
 
 # Tree of the approved clock cells only: LVT buffers of x4 and up
 set clock_buffers {BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L}
+# No dummy loads: they hang an inverter below x4 on the clock net, and an INVx13 load on a 60 um
+# branch of a gated tree set the worst clock-pin slew of runs 10 to 12
 clock_tree_synthesis -buf_list $clock_buffers -root_buf BUFx12_ASAP7_75t_L \
-    -sink_clustering_enable -balance_levels -apply_ndr none
+    -sink_clustering_enable -balance_levels -apply_ndr none -dont_use_dummy_load
 repair_clock_nets
 
 # Each macro gets its own clock buffer, a copy of the nearest leaf buffer of the ungated register tree,
@@ -95,6 +97,67 @@ dict for {name iterms} $macro_pins {
     incr index
 }
 puts "clock: [llength $macro_clock_pins] macro clock pins on $index macro clock buffers"
+
+# Clock nets whose registers see too slow an edge. The tree builder places a branch's buffer at
+# its sub-region's branch point, so a gated tree whose registers sit apart got a 60 um net and
+# 75 ps of slew at TT. Such a net is split in two halves, each behind a buffer at its centre.
+# This runs once: repeated, it stacked up to nine buffers on one branch.
+proc split_slow_clock_nets {limit_ps buffer} {
+    set block [ord::get_db_block]
+    estimate_parasitics -placement
+    set slow {}
+    foreach pin [all_registers -clock_pins] {
+        if {[get_property $pin slew_max] > $limit_ps} {
+            set net [[sta::sta_to_db_pin $pin] getNet]
+            dict set slow [$net getName] $net
+        }
+    }
+    set count 0
+    foreach net [dict values $slow] {
+        set driver ""
+        set loads {}
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal]} {
+                set driver $iterm
+            } else {
+                lappend loads $iterm
+            }
+        }
+        if {$driver eq "" || [llength $loads] < 2} continue
+
+        # Split at the median along the longer side; each half gets a buffer at its centre, so
+        # both keep the same number of levels
+        set xs [lmap iterm $loads {lindex [[$iterm getInst] getLocation] 0}]
+        set ys [lmap iterm $loads {lindex [[$iterm getInst] getLocation] 1}]
+        set axis [expr {([tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]) >= ([tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]) ? 0 : 1}]
+        set sorted [lsort -integer -index 0 [lmap iterm $loads {list [lindex [[$iterm getInst] getLocation] $axis] $iterm}]]
+        set half [expr {[llength $sorted] / 2}]
+        set dbu [$block getDbUnitsPerMicron]
+        foreach group [list [lrange $sorted 0 [expr {$half - 1}]] [lrange $sorted $half end]] {
+            set sx 0
+            set sy 0
+            foreach item $group {
+                lassign [[[lindex $item 1] getInst] getLocation] x y
+                incr sx $x
+                incr sy $y
+            }
+            set location [list [expr {double($sx) / [llength $group] / $dbu}] [expr {double($sy) / [llength $group] / $dbu}]]
+            set pins [lmap item $group {get_pins [[[lindex $item 1] getInst] getName]/[[[lindex $item 1] getMTerm] getName]}]
+            insert_buffer -buffer_cell $buffer -load_pins $pins -location $location \
+                -buffer_name clkbuf_slew_$count -net_name clknet_slew_$count
+            incr count
+        }
+    }
+    foreach net [$block getNets] {
+        if {[string match clknet_slew_* [$net getName]]} {
+            $net setSigType CLOCK
+        }
+    }
+    puts "clock: $count buffers on clock nets whose registers saw over $limit_ps ps of slew"
+}
+# Sign-off allows 60 ps at TT. Clock slew here is mostly wire, so SS reads only a little above TT
+# (89 against 83 ps at the worst pin), and the placement estimate reads above the extraction.
+split_slow_clock_nets 55 BUFx8_ASAP7_75t_L
 
 # Port budgets now follow the built tree
 set ::clock_tree_built 1
