@@ -241,7 +241,10 @@ pool of 16: a registered flag per group of 32 bits names the lowest group with a
 and in the next cycle the lowest free bit of that group is taken, cleared and appended to
 the pool, one entry per cycle. The update stage takes the first one or two pool entries
 directly. Frees come from the update stage (a sentinel) and from the release engine (each
-replayed entry), two per cycle at most.
+replayed entry), two per cycle at most. A freed entry is decoded into a registered group and
+bit mask and set in the map one cycle later, and the searched group is also kept as a
+one-hot register, so that neither the set nor the clear of the map passes through a
+1,024-bit decode in the cycle that drives the map.
 
 The arbiter reserves two entries for every descriptor it admits, and the reservation is
 returned one cycle after the descriptor leaves the update stage. A descriptor is admitted

@@ -3,8 +3,13 @@
 source flow/settings.tcl
 set_thread_count $threads
 
-define_corners ss ff
-foreach {corner tag} {ss SS ff FF} {
+# The ECO rounds add the typical corner, which sign-off times for hold too
+if {![info exists flow_corners]} {
+    set flow_corners {ss ff}
+}
+define_corners {*}$flow_corners
+foreach corner $flow_corners {
+    set tag [string toupper $corner]
     foreach vt {LVT RVT SLVT} {
         foreach lib [lsort [glob $lib_dir/asap7sc7p5t_*_${vt}_${tag}_*.lib]] {
             read_liberty -corner $corner $lib
@@ -30,7 +35,7 @@ proc wire_parasitics {} {
 
 # Worst setup and hold slack and setup TNS at each corner, as one line each for the logs
 proc timing_summary {stage} {
-    foreach corner {ss ff} {
+    foreach corner $::flow_corners {
         set scene [sta::find_scene $corner]
         set setup [sta::worst_slack_scene $scene max]
         set hold [sta::worst_slack_scene $scene min]

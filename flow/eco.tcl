@@ -1,6 +1,7 @@
 # Last repairs on the routed database, timed on extracted parasitics; a database that meets timing passes unchanged.
 # Two rounds run in the functional mode, since the nets that the first routes again can come out slower
 # than estimated, and a third in the shift mode, whose scan-in hold paths the functional mode does not time.
+set flow_corners {ss tt ff}
 source flow/corners.tcl
 set routed $::env(ROUTED_DB)
 read_db $routed
@@ -12,14 +13,17 @@ set ::clock_tree_built 1
 read_sdc sdc/baltoro_phs_$::env(ECO_MODE).sdc
 wire_parasitics
 
-read_spef -corner ss [file rootname $routed].spef
-read_spef -corner ff [file rootname $routed].spef
+foreach corner $flow_corners {
+    read_spef -corner $corner [file rootname $routed].spef
+}
 timing_summary "[file tail [file rootname $routed]] $::env(ECO_MODE)"
 
 # The repair times its changed nets on estimated wires, which read 19 ps better than their extraction
 # after the incremental route, so setup keeps 20 ps.
-# Sign-off extracts afresh and times one corner at a time, so hold keeps a few picoseconds here
-set hold_margin 5
+# Sign-off read hold up to 7 ps worse than the last round on the same database (run 12: 5.4 ps
+# at FF in func, 6.8 ps at SS in shift), since the repair times its new nets on estimated wires.
+# Hold keeps 15 ps here.
+set hold_margin 15
 set setup [sta::time_sta_ui [sta::worst_slack_cmd max]]
 set hold [sta::time_sta_ui [sta::worst_slack_cmd min]]
 

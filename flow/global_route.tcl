@@ -23,7 +23,8 @@ global_route -start_incremental
 repair_design -slew_margin 10 -cap_margin 10
 repair_timing -setup -setup_margin 40
 unset_dont_use [get_lib_cells */HB*]
-repair_timing -hold -hold_margin 10
+# Hold keeps 20 ps: it lost about 5 ps from here to detailed routing in run 10, and the ECO rounds keep 15
+repair_timing -hold -hold_margin 20
 global_connect
 detailed_placement
 check_placement -verbose
