@@ -198,8 +198,10 @@ checks: $(FLOW)/3_3_place.odb
 
 # The same on the routed database, with every netlist the flow wrote
 checks-final: $(FLOW)/6_final.odb
-	python3 scripts/cell_audit.py $(FLOW)/1_synth.v $(FLOW)/2_1_floorplan.v $(FLOW)/3_3_place.v \
-		$(FLOW)/4_1_cts.v $(FLOW)/4_2_shift_hold.v $(FLOW)/5_1_global_route.v $(FLOW)/5_2_detail_route.v $(FLOW)/5_3_eco_1.v $(FLOW)/5_3_eco_2.v $(FLOW)/5_3_eco.v $(FLOW)/6_final.v
+	@mkdir -p $(FLOW)/reports
+	set -o pipefail; python3 scripts/cell_audit.py $(FLOW)/1_synth.v $(FLOW)/2_1_floorplan.v $(FLOW)/3_3_place.v \
+		$(FLOW)/4_1_cts.v $(FLOW)/4_2_shift_hold.v $(FLOW)/5_1_global_route.v $(FLOW)/5_2_detail_route.v $(FLOW)/5_3_eco_1.v $(FLOW)/5_3_eco_2.v $(FLOW)/5_3_eco.v $(FLOW)/6_final.v \
+		| tee $(FLOW)/reports/cell_audit.txt
 	python3 scripts/slvt_share.py $(FLOW)/6_final.v
 	$(OPENROAD_RUN) -python scripts/floorplan_check.py $(FLOW)/6_final.odb $(FLOW)/scan_chains.txt
 
@@ -216,13 +218,18 @@ ci-flow: global-place place place-report checks check-fails
 
 # From a clean build/flow to GDS, then the whole sign-off and the own checks; every step runs,
 # and any failure fails the target
+# The cell-list audit and the sign-off report join the hand-off views
 flow-signoff:
 	rm -rf $(FLOW) build/handoff
-	$(MAKE) gds handoff
+	$(MAKE) gds
 	@status=0; \
+	$(MAKE) handoff || status=1; \
 	signoff run signoff/baltoro_phs.toml -j $(FLOW_THREADS) --out build/signoff_full || status=1; \
 	$(MAKE) checks-final check-fails || status=1; \
 	$(MAKE) final-timing || status=1; \
+	mkdir -p build/handoff/reports; \
+	cp build/signoff_full/report.json build/handoff/reports/signoff_report.json || status=1; \
+	cp $(FLOW)/reports/cell_audit.txt build/handoff/reports/cell_audit.txt || status=1; \
 	exit $$status
 
 flow-clean:

@@ -1,5 +1,5 @@
 # Hand-off views of the final database: a timing model or the constraints of one corner or mode
-# per session, or else the abstract, netlist, parasitics, GDS, scan chains and pin order
+# per session, or else the database, abstract, netlists, parasitics, GDS, scan chains and pin order
 source flow/settings.tcl
 set_thread_count $threads
 set out build/handoff
@@ -44,10 +44,26 @@ if {$view in {func shift}} {
 
 read_db build/flow/6_final.odb
 write_abstract_lef -bloat_occupied_layers $out/baltoro_phs.lef
-write_verilog $out/baltoro_phs.v
-file copy -force build/flow/6_final.spef $out/baltoro_phs.spef
+file copy -force build/flow/6_final.odb $out/baltoro_phs.odb
+file copy -force build/flow/6_final.def $out/baltoro_phs.def
 file copy -force build/flow/6_final.gds $out/baltoro_phs.gds
 file copy -force build/flow/scan_chains.txt $out/baltoro_phs_scan_chains.txt
+
+# Netlist with the physical cells (taps, fillers, decaps), for layout comparison, and without them
+write_verilog $out/baltoro_phs_physical.v
+set physical {}
+foreach inst [[ord::get_db_block] getInsts] {
+    set master [[$inst getMaster] getName]
+    if {[regexp {^(TAPCELL|FILLER|DECAP)} $master]} {
+        dict set physical $master 1
+    }
+}
+write_verilog -remove_cells [dict keys $physical] $out/baltoro_phs.v
+
+# ASAP7 has one set of extraction rules, so one SPEF serves SS, TT and FF
+foreach corner {ss tt ff} {
+    file copy -force build/flow/6_final.spef $out/baltoro_phs_$corner.spef
+}
 
 # Pin order: edge, then position along it (west and east from south, south and north from west)
 set die [[ord::get_db_block] getDieArea]
@@ -73,14 +89,22 @@ foreach port [[ord::get_db_block] getBTerms] {
             set edge north
             set along $x
         }
-        lappend rows [list $edge $along [$port getName] [$layer getName] $x $y]
+
+        # Track of the layer's routing grid that the pin sits on, counted from the die's edge
+        set grid [[ord::get_db_block] findTrackGrid $layer]
+        set tracks [expr {$edge in {west east} ? [$grid getGridY] : [$grid getGridX]}]
+        set track [lsearch -exact -integer $tracks $along]
+        if {$track < 0} {
+            set track -
+        }
+        lappend rows [list $edge $along [$port getName] [$layer getName] $track $x $y]
     }
 }
 set file [open $out/baltoro_phs_pin_order.txt w]
-puts $file "# edge pin layer x_um y_um, written from build/flow/6_final.odb by flow/handoff.tcl"
+puts $file "# edge pin layer track x_um y_um, written from build/flow/6_final.odb by flow/handoff.tcl"
 set units [[ord::get_db_tech] getDbUnitsPerMicron]
 foreach row [lsort -index 0 [lsort -index 1 -integer $rows]] {
-    lassign $row edge along name layer x y
-    puts $file [format "%-6s %-24s %s %.3f %.3f" $edge $name $layer [expr {double($x) / $units}] [expr {double($y) / $units}]]
+    lassign $row edge along name layer track x y
+    puts $file [format "%-6s %-24s %s %s %.3f %.3f" $edge $name $layer $track [expr {double($x) / $units}] [expr {double($y) / $units}]]
 }
 close $file
