@@ -23,8 +23,9 @@ global_route -start_incremental
 repair_design -slew_margin 10 -cap_margin 10
 repair_timing -setup -setup_margin 40
 unset_dont_use [get_lib_cells */HB*]
-# Hold keeps 20 ps: it lost about 5 ps from here to detailed routing in run 10, and the ECO rounds keep 15
-repair_timing -hold -hold_margin 20
+# Hold keeps 10 ps here. With 20 ps, 4,211 endpoints fell under the margin and the repair ran
+# for over 20 minutes without finishing; the ECO rounds on the extracted database keep 15 ps.
+repair_timing -hold -hold_margin 10
 global_connect
 detailed_placement
 check_placement -verbose
