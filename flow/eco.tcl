@@ -22,8 +22,9 @@ timing_summary "[file tail [file rootname $routed]] $::env(ECO_MODE)"
 # after the incremental route, so setup keeps 20 ps.
 # Sign-off read hold up to 7 ps worse than the last round on the same database (run 12: 5.4 ps
 # at FF in func, 6.8 ps at SS in shift), since the repair times its new nets on estimated wires.
-# Hold keeps 15 ps here.
-set hold_margin 15
+# Hold keeps 10 ps here, as at global route: a larger margin than there puts thousands of
+# endpoints under it, and the repair then runs for tens of minutes.
+set hold_margin 10
 set setup [sta::time_sta_ui [sta::worst_slack_cmd max]]
 set hold [sta::time_sta_ui [sta::worst_slack_cmd min]]
 
