@@ -334,6 +334,13 @@ The trial synthesis fixes the figures, and the outline is frozen with the RTL.
      - 71.9 x 70.6 um
    * - **Measured at 32 cores:** cells after scan, L area, W x H, notch
      - 5,706 um2, 20,087 um2 (52.9%), 188.35 x 134.46 um, 75.17 x 60.48 um
+   * - **Since the free-map change:** cells after scan, utilization
+     - 5,882 um2, 53.8% on the same outline
+
+The outline was sized from the trial synthesis at RTL freeze and is fixed since then: the
+floorplan script takes W = 188.352 um as a setting and no longer derives it from the cell
+area. The free-map change and the reset gates of the register arrays added 176 um2 of
+cells, which the fixed L holds at 53.8% (record "Closing run").
 
 The notch is a placement and routing blockage on every layer.
 
@@ -509,6 +516,28 @@ the buffer tree, the select and the setup of the output stage, which sits beside
 south pins for that reason. Inputs are driven by ``BUFx2_ASAP7_75t_R``
 (``BUFx4_ASAP7_75t_R`` on clocks and resets), and outputs drive 5 fF on the west and
 north edges and 10 fF on the south edge.
+
+Clock tree
+----------
+
+Each clock is one tree from its pin, built after placement on LVT buffers of x4 and up
+(``BUFx12`` at the root, ``BUFx8`` at the leaves) with M5 wire estimates, since the
+platform's default clock resistance is about three times M5's. The ICGs sit inside the
+tree, each with its own subtree below. The macros' clock pins are taken off the net while
+the tree is built and each macro then gets a copy of the nearest leaf buffer of the
+ungated tree, so that a macro sees the latency of the registers around it.
+
+Three limits shape the tree. Sign-off allows 60 ps of slew at any clock pin at TT, the
+registers on port paths must lie within 30 ps of the mean arrival at every corner, and
+the setup budget of every path loses whatever skew the tree leaves against it. Clock
+slew here is mostly the wire, so a branch whose buffer stands far from its registers
+reads almost the same slew at SS as at TT (89 against 83 ps at the worst pin of a trial
+tree). The builder places each branch buffer at its sub-region's branch point, which is
+far from the registers of a gated group spread along the pending row's channels, so after
+the build every net whose registers read over 55 ps at SS is split in two halves, each
+behind a buffer at its centre. Both halves keep the same number of levels, so the split
+adds no skew between them. The latency, skew and worst clock-pin slew of the closing run
+are in its record.
 
 Implementation
 --------------
