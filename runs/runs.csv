@@ -14,3 +14,5 @@ run,record,num_cores,stage_reached,wns_ps,tns_ns,hold_ps,overflow,drc,cell_area_
 13,10_clean_make_signoff.rst,32,make signoff from a clean clone,-1.6,-0.004,-8.2,0,0,6878.5,49702,sign-off FAIL: setup 4 endpoints (free map); shift hold at scan_in[3]; 1 clock pin 76.5 ps at TT; 1 slew pin; rtl and ir pass (VDD 1.88%)
 14,11_eco_cells_held.rst,32,ECO rerun on run 10's routed database,-15.3,-0.33,-1.8,0,0,6874.4,49663,cells held during ECO legalization; round 2 on slew margin only cost setup
 15,12_eco_slew_trigger.rst,32,ECO rerun with 1% slew trigger and shift round,7.0,0.0,-1.8,0,0,6874.5,49663,sign-off FAIL: two hold endpoints (0.3 and 1.8 ps); one clock pin 74.7 ps at TT; setup met
+16,13_closing_run.rst,32,global route (stopped),-106.3,-13.685,4.2,0,,,,first start with a 20 ps hold margin at global route; its hold repair stalled and the run was stopped
+17,13_closing_run.rst,32,ECO fill GDS sign-off,28.7,0.0,6.0,0,0,6884.9,49658,make signoff from a clean clone at 4e732f8; every check passed but stale pending rows and the record; SIGNOFF PASS after the rows were removed and the figures recorded

@@ -11,31 +11,34 @@ the thresholds, the hash seed, the handler table and the counters.
 The block is one flat level, `baltoro_phs`, on ASAP7 with the yield-approved cell list, at
 833 MHz (1.20 ns), with 13 SRAM macros on an L-shaped outline, full scan and clock gating.
 
-![Routed layout at 32 cores](runs/pictures/12_final.png)
+![Routed layout at 32 cores](runs/pictures/13_final.png)
 
 ## Targets and results
 
-Figures are from the runs named in the last column (see runs/). The block is **not signed
-off**: `signoff run signoff/baltoro_phs.toml` has not given SIGNOFF PASS, and every
-open item stands in signoff/pending.
+Every figure is from the closing run, record 13: `make signoff` from a clean clone at
+commit 4e732f8 on 8 threads, with its sign-off report recorded again after the stale
+pending rows were removed. The block is signed off: `signoff run
+signoff/baltoro_phs.toml` gives SIGNOFF PASS on that build.
 
-| Target | Limit | Measured | Run |
+| Target | Limit | Measured | Source |
 |---|---|---|---|
-| Setup, `clk` at SS (0.63 V, 100 C), 5% OCV, both modes | met | +7.0 ps | sign-off, record 12 |
-| Hold at SS and FF, both modes | met | -1.8 ps at one scan-in path, -0.3 ps at one input (open) | sign-off, record 12 |
-| Sustained dispatch rate | at least 400 Gb/s | 424.1 Gb/s (three-packet messages, all payloads held) | bench `+test=workload`, record 12 |
+| Setup, `clk` at SS (0.63 V, 100 C), 5% OCV, both modes | met | +28.7 ps | sign-off slack |
+| Hold at SS, TT and FF, both modes | met | +6.0 ps (`in_desc[26]` at FF) | sign-off slack |
+| Sustained dispatch rate | at least 400 Gb/s | 424.1 Gb/s (three-packet messages, all payloads held) | bench `+test=workload` |
 | One long message at line rate during its header handler | at least 400 Gb/s | 454.9 Gb/s | bench `+test=long_message` |
 | Latency, accepted payload to `dsp_valid` | at most 8 cycles | 7 cycles | bench `+test=latency` |
-| Placed cells | about 48,000 | 49,663 (`NUM_CORES` 32) | sign-off, record 12 |
-| Excluded cells in any netlist | none | none, from synthesis to the final netlist | own audit, records 10 and 12 |
-| SLVT share | at most 28% | 2.1% (1,025 of 49,663 cells) | own check on the final netlist, record 12 |
-| Static IR drop per rail | at most 3% | 1.88% VDD, 1.77% VSS | sign-off, record 12 |
-| Slew, capacitance, fanout | Liberty and SDC limits | met | sign-off, record 12 |
-| Clock slew | 60 ps | 74.7 ps at one of 8,802 clock pins at TT (open) | sign-off, record 12 |
-| Final netlist against the RTL | proved | 28,878 of 28,879 points proved, one on random cycles | sign-off, record 12 |
-| DRC, LVS, routing, grid, placement, macros, equivalence, gate simulation | clean | clean | sign-off, record 12 |
-| Power of the workload | | 115.7 mW | sign-off, record 12 |
-| Outline (L, at the 53% start utilization) | 1.4:1 box, notch 40% x 45% | 188.352 x 134.460 um box, notch 75.168 x 60.480 um, L of 20,779.6 um2 | floorplan, record 09 |
+| Placed cells | about 48,000 | 49,658 (`NUM_CORES` 32) | sign-off |
+| Excluded cells in any netlist | none | none in the eleven netlists from synthesis to the final one | own audit |
+| SLVT share | at most 28% | 1.4% (716 of 49,658 cells) | own check on the final netlist |
+| Static IR drop per rail | at most 3% | 1.88% VDD, 1.64% VSS | sign-off ir |
+| Clock-pin slew at TT | at most 60 ps | 30.2 ps | sign-off clocks |
+| Port registers against the mean clock arrival, func | within 60 ps (5% of the period) | 12.3 ps | sign-off clocks |
+| Slew, capacitance, fanout | Liberty and SDC limits | met | sign-off electrical |
+| Outline | 25,326 um2 box at most, L fixed at RTL freeze | 188.352 x 134.460 um box, notch 75.168 x 60.480 um, 53.8% utilization | sign-off goals, own floorplan check |
+| Final netlist against the RTL | proved | 29,358 of 29,359 points proved, one on random cycles | sign-off rtl |
+| DRC, LVS, routing, grid, placement, macros, equivalence, gate simulation, crossings | clean | clean | sign-off |
+| Four-state reset simulation, scan shift through eight chains | pass | pass | own scripts |
+| Power of the workload | | 114.8 mW (estimate: typical-only macro views) | sign-off power |
 
 ## Using it
 
@@ -43,11 +46,11 @@ The test command, which CI runs through `.ci/run`, is
 
     make test
 
-It runs `signoff run signoff/baltoro_phs.toml --only lock,design,bench,mutants`, the flow
+It runs `signoff run signoff/baltoro_phs.toml --only lock,design,bench,coverage,mutants`, the flow
 from synthesis through placement with the early sign-off on the placed database and the
 project's own checks (cell-list audit, SLVT share, floorplan and scan rules, each also on
 a bad input that it must reject), the four-state reset simulation and the scan shift
-simulation. It takes about 12 minutes on 4 threads and closes with a line
+simulation. It takes about 16 minutes on 8 threads and closes with a line
 `ci: N passed, N failed`.
 
 Other targets:
@@ -58,8 +61,9 @@ Other targets:
 | `make bench` | sign-off checks lock, design and bench |
 | `make flow-all` | the whole flow to `build/flow/6_final.gds` |
 | `make flow-signoff` | the flow from a clean build to GDS and the hand-off views, then every sign-off check and the own scripts |
-| `make signoff` | `flow-signoff`, then the four-state and scan shift simulations on the final build |
-| `make handoff` | GDS, abstract LEF, netlist, SPEF, timing models at SS, TT and FF, SDC of both modes, pin order and scan chains in `build/handoff` (see doc/integration.rst) |
+| `make signoff` | `flow-signoff`, then the four-state and scan shift simulations on the final build (about 3 hours on 8 threads) |
+| `make handoff` | routed database, GDS, abstract LEF, netlists, SPEF, timing models at SS, TT and FF, SDC of both modes, pin order and scan chains in `build/handoff` (see doc/integration.rst); `make signoff` adds the audit and sign-off reports |
+| `make final-timing` | the final database timed as the ECO rounds time it, per mode, beside sign-off's figures |
 | `make xcheck`, `make scan-sim` | the four-state reset simulation, the scan shift simulation |
 
 Tools: the `signoff` command (sign-off of this project; only SIGNOFF PASS is signed off),
@@ -85,46 +89,43 @@ rumur for `make model`, and the ASAP7 platform of OpenROAD-flow-scripts in `$FLO
 
 ## Closed and open
 
-RTL freeze is declared at commit 5bd3e74 (`NUM_CORES` 32), with the outline measured
-at the 53% start utilization: a bounding box of 188.352 by 134.460 um with the north-east
-notch of 75.168 by 60.480 um, which leaves an L-shaped die of 20,779.6 um2 (core L of
-20,087.0 um2 inside the 1.08 um margin). From here on an RTL change needs a reason from a
-report, a review or a failing test, written in its commit.
+RTL freeze is declared at commit 5bd3e74 (`NUM_CORES` 32) with the outline: a bounding box
+of 188.352 by 134.460 um with the north-east notch of 75.168 by 60.480 um, which leaves an
+L-shaped die of 20,779.6 um2. One RTL change followed, with its report line in the commit:
+the pending store's free map, whose clear and set paths ran through a 1,024-bit decode and
+failed setup in run 10. Bench, coverage, mutants, equivalence and the RTL comparison pass
+on it.
 
-Closed:
+Closed, each with a passing check or run:
 
 - The specification (doc/plan.rst, doc/interface.rst), the pipeline micro-architecture,
-  the review table with every finding R1 to R10 and S1 to S6 covered by a passing test.
+  and the review table with every finding covered by a passing test.
 - The protocol models (`make model`, about 5 minutes), whose counterexamples are bench
   cases.
-- The RTL at full size and its testbench: twelve runs pass, coverage and mutants pass
-  their bars (29 of 30 and 20 of 20 caught).
-- The flow from synthesis to GDS, with scan (eight chains, flushed by the scan shift
-  simulation), clock gating, a clock tree on x4-and-up buffers only, routing on M1 to M7,
-  fill and GDS from KLayout, two functional ECO rounds and a shift-mode round; setup met in
-  both modes at every corner in sign-off.
-- Static IR drop (1.88% on VDD with M8 and M9 at 10.8 um), the final netlist against the
-  RTL (register arrays keep their word names in synthesis), and slew, capacitance and
-  fanout.
+- The RTL at full size and its testbench: twelve runs pass, coverage passes, and every
+  mutant of both draws is caught.
+- The flow from synthesis to GDS with scan (eight chains), clock gating, a clock tree on
+  x4-and-up buffers only, routing on M1 to M7, three ECO rounds, fill and GDS, and every
+  sign-off check on the closing run (record 13).
 - Hand-off views (`make handoff`) and the integration notes (doc/integration.rst).
 
-Open (signoff/pending), from record 12:
+Open: nothing in signoff/pending. Weaknesses that stay, each written down in record 13 or
+its predecessors:
 
-- Hold at two endpoints, 0.3 ps (`in_desc[47]` at FF) and 1.8 ps (`scan_in[3]` in the
-  shift mode at SS), which the ECO rounds read as met on their own extraction.
-- Clock slew of 74.7 ps against 60 ps at one dispatch-queue clock pin at TT; it stands in
-  runs 10 to 12 alike, so it comes from the clock tree, and its cause is not traced.
-- The sign-off record figures, which moved with the grid, synthesis and ECO changes.
-- Known weaknesses: one mutant survives (the pool-push bound in the pending store, which
-  the two-entry reservation makes unreachable, so no test can catch it); the macros have
-  typical-only Liberty views, so paths through them, their power and the IR drop are
-  estimates; the worst setup paths run from the pending store's decoded entry index
-  through four levels of fanout buffers to the 1,024-bit free map; the four-state
-  simulation of the synthesized netlist shows an unknown `dsp_core` on its two
-  dispatches (a data output, so the check passes; not traced).
+- The macros have typical-only Liberty views, so paths through them, their power and the
+  IR drop are estimates.
+- The RTL comparison rests one of 29,359 points (`u_release.closing[62]`) on random cycles
+  rather than a proof.
+- Sign-off reads hold 4 to 5 ps worse than the ECO rounds on the same database, at input
+  ports into the skid registers; the 10 ps margin covers it, and the cause was not traced.
+- The DRC deck runs on a drawn sample of the die's windows (54 of 266 in the closing run).
+- The four-state simulation of the final netlist is not part of `make signoff`; it was
+  run by hand on the closing run's netlist and passed.
 
-`make signoff` ran whole from a clean clone once (record 10, 2 h 48 min). Records 11 and
-12 rerun the ECO on that build with the ECO changes that it called for. The lock check is
-not applicable in a clone without the locked limits beside it.
+## Release 1.0
 
-The block is not signed off.
+Release 1.0 is the closing run of record 13: `make signoff` at commit 4e732f8, with its
+figures recorded in runs/signoff.csv and the emptied pending list in the commit that
+declares the release. No RTL, constraint or flow file changed after that run. Its
+hand-off views are built by `make signoff` in `build/handoff`, and runs/ keeps the
+excerpts of its audit and sign-off reports.
