@@ -121,6 +121,12 @@ its predecessors:
 - The DRC deck runs on a drawn sample of the die's windows (54 of 266 in the closing run).
 - The four-state simulation of the final netlist is not part of `make signoff`; it was
   run by hand on the closing run's netlist and passed.
+- In runs 10 to 12 the tree builder hung INVx2 dummy loads on clock nets and the own
+  cell-list audit passed them, so the audit checks the cells that drive clock nets and not
+  load-only cells on them. The tree is now built without dummy loads; the audit was not
+  extended.
+- Synthesis names the two reset nets (`clk_rst`, `apb_rst`) whose register-array flops get
+  a reset gate cell; a new reset would have to be added there.
 
 ## Release 1.0
 
