@@ -11,6 +11,7 @@ KIT = os.path.join(os.environ.get("FLOW_HOME", "/opt/orfs/flow"), "platforms", "
 TARGETS = {"start_utilization": 0.53, "aspect_ratio": 1.4, "notch_width_fraction": 0.40,
            "notch_height_fraction": 0.45, "macro_halo_um": 2.0, "scan_chains": 8}
 LAYERS = ["M1", "M2", "M3", "M4", "M5", "M6", "M7"]
+SPARE = re.compile(r'^spare_g(\d{2,})_')
 failures = []
 
 
@@ -269,6 +270,35 @@ def sink_of(net, depth=0):
     return found
 
 
+def spare_flops(block, flop_domain, chained):
+    """Flops named spare_gNN_..., each checked to sit outside the chains and the clock tree."""
+    found = []
+    for name, domain in sorted(flop_domain.items()):
+        if not name.startswith("spare_"):
+            continue
+        inst = block.findInst(name)
+        match = SPARE.match(name)
+        clock = inst.findITerm("CLK").getNet()
+        low = f"spare_g{match.group(1)}_low" if match else None
+        drivers = [iterm for iterm in clock.getITerms() if iterm.isOutputSignal()] if clock else []
+        if name in chained:
+            fail(f"spare flop {name} is in a scan chain")
+        elif domain:
+            fail(f"spare flop {name} is clocked from {domain}")
+        elif match is None:
+            fail(f"spare flop {name} has no group number in its name")
+        elif inst.getMaster().getName() != "SDFHx1_ASAP7_75t_L":
+            fail(f"spare flop {name} is a {inst.getMaster().getName()}, not SDFHx1_ASAP7_75t_L")
+        elif clock is None or clock.getName() != low:
+            fail(f"spare flop {name} has its clock on {clock.getName() if clock else 'no net'}, not {low}")
+        elif len(drivers) != 1 or clock.getBTerms() or drivers[0].getInst().getName() != f"spare_g{match.group(1)}_tielo" \
+                or not drivers[0].getInst().getMaster().getName().startswith("TIELO"):
+            fail(f"spare flop {name}: {low} is not driven by its group's tie-low cell alone")
+        else:
+            found.append(name)
+    return found
+
+
 def chains(block, path):
     if not os.path.exists(path):
         fail(f"chain list {path} is missing")
@@ -317,15 +347,25 @@ def chains(block, path):
                 source = iterm.getInst().getName()
                 if iterm.isOutputSignal() and flop_domain.get(source, chain["domain"]) != chain["domain"]:
                     fail(f"chain {chain['index']} ends on the synchronizer first stage {last.getName()}")
-    plain = [name for name, _ in flop_domain.items()
-             if not block.findInst(name).getMaster().getName().startswith("SDFH")]
+    chained = {name for chain in listed for name in chain["flops"]}
+    spares = spare_flops(block, flop_domain, chained)
+    unchained = sorted(name for name in flop_domain if name not in chained and not name.startswith("spare_")
+                       and block.findInst(name).getMaster().getName().startswith("SDFH"))
+    if unchained:
+        fail(f"{len(unchained)} scan flops are in no chain, e.g. {unchained[0]}")
+    plain = [name for name, _ in flop_domain.items() if not name.startswith("spare_")
+             and not block.findInst(name).getMaster().getName().startswith("SDFH")]
     synchronizers = {name.rsplit(".", 1)[0] for name in plain
                      if block.findInst(name).getMaster().getName().startswith("DFFASRHQN")}
     for name in plain:
         if name.rsplit(".", 1)[0] not in synchronizers:
             fail(f"flop {name} is not scanned and is no reset synchronizer flop")
     domains = sorted({chain["domain"] for chain in listed})
-    print(f"scan: {len(listed)} chains in {domains}, {scanned} flops stitched, {len(plain)} plain flops")
+    print(f"scan: {len(listed)} chains in {domains}, {scanned} flops stitched, {len(plain)} plain flops, "
+          f"{len(spares)} spare flops")
+    groups = sorted({SPARE.match(name).group(1) for name in spares})
+    print(f"spares: {len(spares)} spare flops in {len(groups)} groups, outside the chains, each clocked by its "
+          f"group's tie-low")
 
 
 def main():

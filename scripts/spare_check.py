@@ -1,0 +1,236 @@
+# Spare cells of a database against their list and the spare settings; run by openroad -python.
+# Usage: openroad -python -exit scripts/spare_check.py DESIGN.odb|DESIGN.def SPARES.txt
+import os
+import re
+import sys
+
+import numpy
+from openroad import Design, Tech
+
+KIT = os.path.join(os.environ.get("FLOW_HOME", "/opt/orfs/flow"), "platforms", "asap7")
+TIES = ("TIELOx1_ASAP7_75t_L", "TIEHIx1_ASAP7_75t_L")
+FLOP = "SDFHx1_ASAP7_75t_L"
+SPARE = re.compile(r'^spare_g(\d{2,})_')
+failures = []
+
+
+def fail(message):
+    failures.append(message)
+    print("FAIL: " + message)
+
+
+def settings():
+    found = {}
+    for line in open("flow/settings.tcl"):
+        match = re.match(r'^set (\w+) (.+?)\s*$', line)
+        if match:
+            found[match.group(1)] = match.group(2).strip("{}").split()
+    cells = found.get("spare_cells", [])
+    distance = found.get("spare_max_distance_um", [])
+    halo = found.get("macro_halo_um", [])
+    if not cells or len(distance) != 1 or len(halo) != 1:
+        fail("flow/settings.tcl lacks spare_cells, spare_max_distance_um or macro_halo_um")
+        return None
+    return cells, float(distance[0]), float(halo[0])
+
+
+def load(path):
+    global tech, design
+    tech = Tech()
+    design = Design(tech)
+    if path.endswith(".def"):
+        tech.readLef(os.path.join(KIT, "lef", "asap7_tech_1x_201209.lef"))
+        for vt in ("L", "R", "SL"):
+            tech.readLef(os.path.join(KIT, "lef", f"asap7sc7p5t_28_{vt}_1x_220121a.lef"))
+        for macro in ("fakeregfile_128x64", "fakeram7_64x256"):
+            tech.readLef(os.path.join(KIT, "lef", macro + ".lef"))
+        design.readDef(path)
+    else:
+        design.readDb(path)
+    return design.getBlock()
+
+
+def spare_list(path):
+    """{instance: (cell, group, x_um, y_um)} from the list that the spare stage writes."""
+    listed = {}
+    if not os.path.exists(path):
+        fail(f"spare list {path} is missing")
+        return listed
+    for number, line in enumerate(open(path), 1):
+        words = line.split()
+        if not words or words[0].startswith("#"):
+            continue
+        match = SPARE.match(words[0])
+        group = re.match(r'^g?(\d{2,})$', words[2]) if len(words) == 5 else None
+        try:
+            x, y = float(words[3]), float(words[4])
+        except (IndexError, ValueError):
+            x = y = None
+        if not match or not group or group.group(1) != match.group(1) or x is None:
+            fail(f"{path} line {number} is not 'spare_gNN_... cell gNN x_um y_um': {line.strip()}")
+            continue
+        listed[words[0]] = (words[1], match.group(1), x, y)
+    if not listed:
+        fail(f"{path} lists no spares")
+    return listed
+
+
+def groups(listed, cells):
+    """Every group of the list holds the ties and the cells of spare_cells."""
+    expected = sorted(list(TIES) + cells)
+    held = {}
+    for name, (cell, group, _, _) in listed.items():
+        held.setdefault(group, []).append(cell)
+    for group, found in sorted(held.items()):
+        if sorted(found) != expected:
+            fail(f"group {group} in the list holds {len(found)} cells, not the ties and spare_cells")
+    for group in held:
+        for tie, suffix in zip(TIES, ("tielo", "tiehi")):
+            name = f"spare_g{group}_{suffix}"
+            if listed.get(name, ("",))[0] != tie:
+                fail(f"group {group} has no {tie} named {name} in the list")
+    return held
+
+
+def instances(block, listed, def_input):
+    """Each listed spare where the list puts it, FIRM, of its cell, and dont_touch unless a flop."""
+    dbu = block.getDbUnitsPerMicron()
+    for name, (cell, group, x, y) in sorted(listed.items()):
+        inst = block.findInst(name)
+        if inst is None:
+            fail(f"spare {name} ({cell}) is not in the design")
+            continue
+        if inst.getMaster().getName() != cell:
+            fail(f"spare {name} is a {inst.getMaster().getName()}, the list has {cell}")
+        box = inst.getBBox()
+        if abs(box.xMin() / dbu - x) > 0.001 or abs(box.yMin() / dbu - y) > 0.001:
+            fail(f"spare {name} is at ({box.xMin() / dbu:.3f}, {box.yMin() / dbu:.3f}), the list has ({x:.3f}, {y:.3f})")
+        if not def_input and inst.getPlacementStatus() != "FIRM":
+            fail(f"spare {name} is {inst.getPlacementStatus()}, not FIRM")
+        if not def_input and cell != FLOP and not inst.isDoNotTouch():
+            fail(f"spare {name} ({cell}) is not dont_touch")
+    if def_input:
+        fail("a DEF holds neither the FIRM status nor dont_touch, so neither was checked; give the .odb")
+    for inst in block.getInsts():
+        if SPARE.match(inst.getName()) and inst.getName() not in listed:
+            fail(f"spare {inst.getName()} ({inst.getMaster().getName()}) is not in the list")
+
+
+def pins(block, listed):
+    """Spare outputs open, spare inputs on the group's spare_gNN_low, which the group's tie-low drives."""
+    for name, (cell, group, _, _) in sorted(listed.items()):
+        inst = block.findInst(name)
+        if inst is None:
+            continue
+        low = f"spare_g{group}_low"
+        for iterm in inst.getITerms():
+            if iterm.getSigType() in ("POWER", "GROUND"):
+                continue
+            pin = iterm.getMTerm().getName()
+            net = iterm.getNet()
+            if iterm.isOutputSignal():
+                if net is not None and not (cell == TIES[0] and net.getName() == low):
+                    fail(f"spare output {name}/{pin} drives net {net.getName()}")
+            elif net is None or net.getName() != low:
+                fail(f"spare input {name}/{pin} is on {net.getName() if net else 'no net'}, not {low}")
+    for group in sorted({group for _, group, _, _ in listed.values()}):
+        low = f"spare_g{group}_low"
+        net = block.findNet(low)
+        if net is None:
+            fail(f"net {low} is missing")
+            continue
+        for term in net.getBTerms():
+            fail(f"net {low} reaches port {term.getName()}")
+        if not any(iterm.isOutputSignal() and iterm.getInst().getName() == f"spare_g{group}_tielo"
+                   for iterm in net.getITerms()):
+            fail(f"net {low} is not driven by spare_g{group}_tielo")
+        for iterm in net.getITerms():
+            inst = iterm.getInst()
+            match = SPARE.match(inst.getName())
+            if iterm.isOutputSignal():
+                if inst.getName() != f"spare_g{group}_tielo":
+                    fail(f"net {low} is driven by {inst.getName()}/{iterm.getMTerm().getName()}")
+            elif not match or match.group(1) != group:
+                fail(f"net {low} reaches {inst.getName()}/{iterm.getMTerm().getName()}, which is no spare of group {group}")
+
+
+def row_points(block, halo_um):
+    """Points of every row at about 1 um, leaving out those outside the core or in a macro grown by its halo."""
+    dbu = block.getDbUnitsPerMicron()
+    core = block.getCoreArea()
+    grown = [(box.xMin() - halo_um * dbu, box.yMin() - halo_um * dbu, box.xMax() + halo_um * dbu,
+              box.yMax() + halo_um * dbu)
+             for box in (inst.getBBox() for inst in block.getInsts() if inst.getMaster().isBlock())]
+    points = []
+    for row in block.getRows():
+        site = row.getSite()
+        x0, y0 = row.getOrigin()
+        step = max(1, round(dbu / site.getWidth()))
+        count = row.getSiteCount()
+        xs = numpy.arange(0, count, step, dtype=numpy.float64)
+        if xs[-1] != count - 1:
+            xs = numpy.append(xs, count - 1)
+        xs = x0 + (xs + 0.5) * site.getWidth()
+        y = y0 + site.getHeight() / 2
+        keep = (xs >= core.xMin()) & (xs <= core.xMax()) & (core.yMin() <= y <= core.yMax())
+        for x_min, y_min, x_max, y_max in grown:
+            if y_min <= y <= y_max:
+                keep &= ~((xs >= x_min) & (xs <= x_max))
+        points += [(x, y) for x in xs[keep]]
+    if not points:
+        fail("no row points to measure from")
+    return numpy.array(points, dtype=numpy.float64) / dbu
+
+
+def distances(block, listed, kinds, points, limit):
+    """Largest distance from a row point to the nearest spare of each kind, to the spare's centre."""
+    dbu = block.getDbUnitsPerMicron()
+    for kind in kinds:
+        centres = []
+        for name, (cell, _, _, _) in listed.items():
+            inst = block.findInst(name)
+            if cell == kind and inst is not None and inst.getMaster().getName() == kind:
+                box = inst.getBBox()
+                centres.append(((box.xMin() + box.xMax()) / 2 / dbu, (box.yMin() + box.yMax()) / 2 / dbu))
+        if not centres:
+            fail(f"kind {kind}: no spare in the design")
+            print(f"kind {kind}: 0 spares")
+            continue
+        if not len(points):
+            continue
+        spares = numpy.array(centres)
+        nearest = numpy.full(len(points), numpy.inf)
+        for start in range(0, len(spares), 64):
+            chunk = spares[start:start + 64]
+            gap = numpy.abs(points[:, None, 0] - chunk[None, :, 0]) + numpy.abs(points[:, None, 1] - chunk[None, :, 1])
+            nearest = numpy.minimum(nearest, gap.min(axis=1))
+        worst = int(nearest.argmax())
+        x, y = points[worst]
+        print(f"kind {kind}: {len(centres)} spares, largest distance {nearest[worst]:.1f} um "
+              f"(limit {limit:.1f}) from the row point at ({x:.1f}, {y:.1f})")
+        if nearest[worst] > limit:
+            fail(f"kind {kind}: the row point at ({x:.1f}, {y:.1f}) is {nearest[worst]:.1f} um from the nearest spare, "
+                 f"over {limit:.1f} um")
+
+
+def main():
+    if len(sys.argv) != 3:
+        print("usage: openroad -python -exit scripts/spare_check.py DESIGN.odb|DESIGN.def SPARES.txt")
+        sys.exit(2)
+    found = settings()
+    listed = spare_list(sys.argv[2])
+    block = load(sys.argv[1])
+    if found and listed:
+        cells, limit, halo = found
+        kinds = sorted(set(cells)) + list(TIES)
+        held = groups(listed, cells)
+        instances(block, listed, sys.argv[1].endswith(".def"))
+        pins(block, listed)
+        points = row_points(block, halo)
+        print(f"spares: {len(listed)} listed in {len(held)} groups, {len(points)} row points measured")
+        distances(block, listed, kinds, points, limit)
+    print(f"spare check: {'FAIL, ' + str(len(failures)) + ' findings' if failures else 'pass'}")
+    sys.exit(1 if failures else 0)
+
+
+main()
