@@ -9,6 +9,10 @@ KEYWORDS = {"module", "endmodule", "input", "output", "inout", "wire", "assign",
 INSTANCE = re.compile(r'^\s*([A-Za-z_][A-Za-z0-9_]*)\s+(\\\S+|[A-Za-z_][\w$]*)\s*\((.*)$', re.S)
 PIN = re.compile(r'\.([A-Za-z_][A-Za-z0-9_]*)\s*\(\s*(\\\S+\s|[^()\s]+)?\s*\)')
 CLOCK_PINS = {"CLK", "clk", "rclk", "wclk"}
+CLOCK_PORTS = ("clk", "apb_clk")
+REGISTERS = ("DFF", "SDF", "DHL", "DLL")
+THROUGH = ("BUF", "INV", "CKINVDC", "HB")
+ASSIGN = re.compile(r'^\s*assign\s+(\\\S+|[\w$\[\]:]+)\s*=\s*(\\\S+|[\w$\[\]:]+)\s*$', re.S)
 
 
 def excluded(cell):
@@ -45,6 +49,24 @@ def verilog_instances(path):
         pins = {pin: (net or "").strip() for pin, net in PIN.findall(match.group(3))}
         found.append((match.group(1), match.group(2).strip(), pins))
     return found
+
+
+def verilog_ports(path):
+    """Names of the scalar inputs of the module."""
+    text = open(path).read()
+    return set(re.findall(r'^\s*input\s+(?:wire\s+)?([A-Za-z_]\w*)\s*;', text, re.M))
+
+
+def verilog_aliases(path):
+    """Nets joined by plain assign statements, both ways."""
+    joined = {}
+    for statement in open(path).read().split(";"):
+        match = ASSIGN.match(statement.strip("\n"))
+        if match:
+            left, right = match.group(1).strip(), match.group(2).strip()
+            joined.setdefault(left, []).append(right)
+            joined.setdefault(right, []).append(left)
+    return joined
 
 
 def def_instances(path):
@@ -93,9 +115,54 @@ def main():
                 if pins.get(pin):
                     clock_nets.add(pins[pin])
 
+        # Clock nets forward from the ports, through buffers, inverters and clock gates
+        on_clock = set()
+        if path.endswith(".def"):
+            print(f"{path}: a DEF has no connections here, so its clock nets are not traced")
+        else:
+            ports = verilog_ports(path)
+            roots = [port for port in CLOCK_PORTS if port in ports]
+            if not roots:
+                findings.setdefault(("-", "no clock port clk or apb_clk"), []).append(path)
+            loads = {}
+            for cell, name, pins in instances:
+                for pin, net in pins.items():
+                    if net:
+                        loads.setdefault(net, []).append((cell, name, pins, pin))
+            aliases = verilog_aliases(path)
+            forward = set()
+            pending = list(roots)
+            while pending:
+                net = pending.pop()
+                if net in forward:
+                    continue
+                forward.add(net)
+                pending += aliases.get(net, [])
+                for cell, name, pins, pin in loads.get(net, []):
+                    if pin == "A" and cell.startswith(THROUGH) and pins.get("Y"):
+                        pending.append(pins["Y"])
+                    elif pin == "CLK" and cell.startswith("ICG") and pins.get("GCLK"):
+                        pending.append(pins["GCLK"])
+
+            # Every cell on a clock net is a clock cell, a register or macro clock pin, or a clock gate
+            flagged = {name for (_, reason), names in findings.items() if reason == "on a clock net" for name in names}
+            misplaced = {}
+            for net in forward | seen:
+                for cell, name, pins, pin in loads.get(net, []):
+                    on_clock.add(name)
+                    if clock_cell(cell) or name in flagged:
+                        continue
+                    if pin == "CLK" and cell.startswith(REGISTERS) or pin in CLOCK_PINS and cell in MACROS:
+                        continue
+                    misplaced.setdefault(name, (cell, set()))[1].add(pin)
+            for name, (cell, found) in sorted(misplaced.items()):
+                label = f"pin{'s' if len(found) > 1 else ''} {', '.join(sorted(found))} on a clock net"
+                findings.setdefault((cell, label), []).append(name)
+            seen |= forward
+
         for (cell, reason), names in sorted(findings.items()):
             print(f"{path}: {len(names)} x {cell} ({reason}), e.g. {names[0]}")
-        print(f"{path}: {len(instances)} instances, {len(seen)} clock nets traced, "
+        print(f"{path}: {len(instances)} instances, {len(seen)} clock nets traced with {len(on_clock)} cells on them, "
               f"{'FAIL' if findings else 'pass'}")
         failed = failed or bool(findings)
     return 1 if failed else 0
