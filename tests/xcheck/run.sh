@@ -1,13 +1,17 @@
 #!/usr/bin/env bash
-# Four-state reset check in Icarus: xcheck_tb on the RTL and on the synthesized netlist,
-# or with 'bad' on the bad cases in tests/cases, each of which must be caught
+# Four-state reset check in Icarus: xcheck_tb on the RTL and on each netlist given (the synthesized
+# one by default), or with 'bad' on the bad cases in tests/cases, each of which must be caught
+# Usage: tests/xcheck/run.sh [NETLIST ...]
+#        tests/xcheck/run.sh bad
 set -uo pipefail
 cd "$(dirname "$0")/../.."
 
-mode=${1:-netlist}
+mode=netlist
+[ "${1:-}" = "bad" ] && mode=bad
+netlists=("$@")
+[ ${#netlists[@]} -eq 0 ] && netlists=(build/flow/1_synth.v)
 out=build/xcheck
 cells=${FLOW_HOME:-}/platforms/asap7/verilog/stdcell
-netlist=${XCHECK_NETLIST:-build/flow/1_synth.v}
 passed=0
 failed=0
 
@@ -28,10 +32,15 @@ missing() {
 command -v iverilog >/dev/null || missing "iverilog"
 command -v vvp >/dev/null || missing "vvp"
 [ -n "${FLOW_HOME:-}" ] || missing "FLOW_HOME"
-for file in "$cells"/asap7sc7p5t_{AO,OA,INVBUF,SIMPLE}_RVT_TT_201020.v "$cells"/asap7sc7p5t_SEQ_RVT_TT_220101.v \
+for file in "$cells"/asap7sc7p5t_{AO,OA,INVBUF,SIMPLE}_RVT_TT_201020.v "$cells"/asap7sc7p5t_SEQ_RVT_TT_220101.v "$cells"/empty.v \
             models/fakeregfile_128x64.v models/fakeram7_64x256.v tests/xcheck/xcheck_tb.sv; do
     [ -f "$file" ] || missing "$file"
 done
+if [ "$mode" = "netlist" ]; then
+    for netlist in "${netlists[@]}"; do
+        [ -f "$netlist" ] || missing "$netlist"
+    done
+fi
 mkdir -p "$out"
 
 # One simulation; it passes when it prints XCHECK PASS and no XCHECK FAIL
@@ -94,28 +103,29 @@ for order in together apart; do
     fi
 done
 
-[ -f "$netlist" ] || missing "$netlist"
-
-# The netlist uses the LVT cells and the kit's Verilog has the RVT views only. Their
-# function is the same, so a run-time copy of the netlist is renamed to RVT.
-sed -E 's/(_ASAP7_75t_)(L|SL)\b/\1R/g' "$netlist" >"$out/1_synth_rvt.v"
-
-if ! iverilog -g2012 -o "$out/netlist.vvp" -s xcheck_tb tests/xcheck/xcheck_tb.sv \
-        models/fakeregfile_128x64.v models/fakeram7_64x256.v \
-        "$cells"/asap7sc7p5t_{AO,OA,INVBUF,SIMPLE}_RVT_TT_201020.v "$cells"/asap7sc7p5t_SEQ_RVT_TT_220101.v \
-        "$out/1_synth_rvt.v" >"$out/netlist_compile.log" 2>&1; then
-    echo "FAIL  netlist does not compile, see $out/netlist_compile.log"
-    failed=$((failed + 1))
-    finish
-fi
-
-for order in together apart; do
-    plusargs=()
-    [ "$order" = "apart" ] && plusargs=(+apart)
-    if simulate "netlist_$order" "$out/netlist.vvp" "${plusargs[@]}"; then
-        passed=$((passed + 1))
-    else
+# Each netlist with the kit's cell models; empty.v holds the tap, fill and decap cells, which
+# have no pins and no function. The netlists use the LVT and SLVT cells and the kit's Verilog
+# has the RVT views only. Their function is the same, so a run-time copy of each netlist is
+# renamed to RVT.
+for netlist in "${netlists[@]}"; do
+    name=$(basename "$netlist" .v)
+    sed -E 's/(_ASAP7_75t_)(L|SL)\b/\1R/g' "$netlist" >"$out/${name}_rvt.v"
+    if ! iverilog -g2012 -o "$out/$name.vvp" -s xcheck_tb tests/xcheck/xcheck_tb.sv \
+            models/fakeregfile_128x64.v models/fakeram7_64x256.v \
+            "$cells"/asap7sc7p5t_{AO,OA,INVBUF,SIMPLE}_RVT_TT_201020.v "$cells"/asap7sc7p5t_SEQ_RVT_TT_220101.v \
+            "$cells"/empty.v "$out/${name}_rvt.v" >"$out/${name}_compile.log" 2>&1; then
+        echo "FAIL  $netlist does not compile, see $out/${name}_compile.log"
         failed=$((failed + 1))
+        continue
     fi
+    for order in together apart; do
+        plusargs=()
+        [ "$order" = "apart" ] && plusargs=(+apart)
+        if simulate "${name}_$order" "$out/$name.vvp" "${plusargs[@]}"; then
+            passed=$((passed + 1))
+        else
+            failed=$((failed + 1))
+        fi
+    done
 done
 finish
