@@ -28,16 +28,18 @@ bench:
 mutants:
 	signoff run $(CONFIG) --only mutants --out build/signoff_mutants
 
-xcheck: build/flow/1_synth.v
-	bash tests/xcheck/run.sh
+# make xcheck XCHECK_NETLISTS="build/flow/1_synth.v build/flow/6_final.v" adds the final netlist
+XCHECK_NETLISTS ?= build/flow/1_synth.v
+xcheck: $(XCHECK_NETLISTS)
+	bash tests/xcheck/run.sh $(XCHECK_NETLISTS)
 
-scan-sim: build/flow/3_3_place.v
-	bash tests/scan/run.sh build/flow/3_3_place.v build/flow/scan_chains.txt
+scan-sim: build/flow/3_4_spares.v
+	bash tests/scan/run.sh build/flow/3_4_spares.v build/flow/scan_chains.txt
 
 # From a clean build to GDS, every sign-off check, and the own scripts on the final netlist
 signoff:
 	@status=0; \
 	$(MAKE) flow-signoff || status=1; \
-	bash tests/xcheck/run.sh || status=1; \
+	bash tests/xcheck/run.sh build/flow/1_synth.v build/flow/6_final.v || status=1; \
 	bash tests/scan/run.sh build/flow/6_final.v build/flow/scan_chains.txt || status=1; \
 	exit $$status

@@ -1,6 +1,6 @@
 # Clock tree of clk and apb_clk, then setup and hold repair at SS and FF
 source flow/corners.tcl
-read_db build/flow/3_3_place.odb
+read_db build/flow/3_4_spares.odb
 dont_use_cells
 # Hold buffers serve hold repair only: as wire or slew buffers each one costs about 50 ps of setup
 set_dont_use [get_lib_cells */HB*]

@@ -47,8 +47,8 @@ $(STAMP)/synth_parameters.txt: FORCE
 	@mkdir -p $(@D)
 	@echo "NUM_CORES=$(NUM_CORES)" > $@.new; if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 
-.PHONY: lib synth synth-units floorplan pdn taps scan-swap global-place scan-stitch place place-report \
-	cts global-route detail-route eco fill final gds handoff final-timing flow-all ci-flow flow-clean checks checks-final check-fails flow-signoff
+.PHONY: lib synth synth-units floorplan pdn taps scan-swap global-place scan-stitch place spares place-report \
+	cts global-route detail-route eco fill final gds handoff final-timing pictures flow-all ci-flow flow-clean checks checks-final check-fails flow-signoff
 
 # Every OpenROAD stage reads the settings and the libraries
 OPENROAD_COMMON := flow/libs.tcl
@@ -103,17 +103,23 @@ place: $(FLOW)/3_3_place.odb
 $(FLOW)/3_3_place.odb: $(call inputs,$(FLOW)/3_2_scan_stitch.odb flow/place.tcl sdc/baltoro_phs_func.sdc $(OPENROAD_COMMON)) $(call settings,place)
 	$(call stage,3_3_place,$(OPENROAD_RUN) flow/place.tcl)
 
+# Spare cells for metal-only changes, on free sites of the legal placement
+spares: $(FLOW)/3_4_spares.odb
+$(FLOW)/3_4_spares.odb: $(call inputs,$(FLOW)/3_3_place.odb flow/spares.tcl $(OPENROAD_COMMON)) $(call settings,spares)
+	$(call stage,3_4_spares,$(OPENROAD_RUN) flow/spares.tcl)
+	@grep "^spares:" $(FLOW_LOG)/3_4_spares.log
+
 place-report: $(FLOW)/reports/place_report.done
-$(FLOW)/reports/place_report.done: $(call inputs,$(FLOW)/3_3_place.odb flow/place_report.tcl \
+$(FLOW)/reports/place_report.done: $(call inputs,$(FLOW)/3_4_spares.odb flow/place_report.tcl \
 		sdc/baltoro_phs_func.sdc sdc/baltoro_phs_shift.sdc $(OPENROAD_COMMON)) $(call settings,place_report)
-	$(call stage,3_4_report_func,FLOW_MODE=func $(OPENROAD_RUN) flow/place_report.tcl)
-	$(call stage,3_4_report_shift,FLOW_MODE=shift $(OPENROAD_RUN) flow/place_report.tcl)
-	@grep -hE "^(wns|tns|worst|placed design)" $(FLOW_LOG)/3_4_report_func.log $(FLOW_LOG)/3_4_report_shift.log
+	$(call stage,3_5_report_func,FLOW_MODE=func $(OPENROAD_RUN) flow/place_report.tcl)
+	$(call stage,3_5_report_shift,FLOW_MODE=shift $(OPENROAD_RUN) flow/place_report.tcl)
+	@grep -hE "^(wns|tns|worst|placed design)" $(FLOW_LOG)/3_5_report_func.log $(FLOW_LOG)/3_5_report_shift.log
 	@touch $@
 
 # Clock tree, then setup and hold repair at SS and FF
 cts: $(FLOW)/4_2_shift_hold.odb
-$(FLOW)/4_1_cts.odb: $(call inputs,$(FLOW)/3_3_place.odb flow/cts.tcl $(ROUTED_COMMON)) $(call settings,cts)
+$(FLOW)/4_1_cts.odb: $(call inputs,$(FLOW)/3_4_spares.odb flow/cts.tcl $(ROUTED_COMMON)) $(call settings,cts)
 	$(call stage,4_1_cts,$(OPENROAD_RUN) flow/cts.tcl)
 	@grep -E "^(clock|repair|timing):" $(FLOW_LOG)/4_1_cts.log || true
 
@@ -181,6 +187,20 @@ build/handoff/baltoro_phs_pin_order.txt: $(call inputs,$(HANDOFF_INPUTS)) $(call
 
 flow-all: gds handoff
 
+# Pictures of the routed layout by unit, without fill, and of the global route's congestion
+PICTURE_COMMIT = $(shell git describe --always --dirty)
+pictures: $(FLOW)/reports/layout_routed.png $(FLOW)/reports/congestion.png
+
+$(FLOW)/reports/layout_routed.png: $(call inputs,$(FLOW)/6_final.odb flow/picture_data.py flow/picture.py)
+	@mkdir -p $(FLOW)/reports
+	$(call stage,8_1_layout_data,$(OPENROAD_RUN) -python flow/picture_data.py $(FLOW)/6_final.odb $(FLOW)/reports/layout_routed.json)
+	$(call stage,8_1_layout_picture,klayout -zz -rd in_data=$(FLOW)/reports/layout_routed.json -rd kind=cells -rd title="baltoro_phs 6_final.odb at $(PICTURE_COMMIT)" -rd out_png=$@ -r flow/picture.py)
+
+$(FLOW)/reports/congestion.png: $(call inputs,$(FLOW)/5_1_global_route.odb flow/picture_data.py flow/picture.py)
+	@mkdir -p $(FLOW)/reports
+	$(call stage,8_2_congestion_data,$(OPENROAD_RUN) -python flow/picture_data.py $(FLOW)/5_1_global_route.odb $(FLOW)/reports/global_route.json)
+	$(call stage,8_2_congestion_picture,klayout -zz -rd in_data=$(FLOW)/reports/global_route.json -rd kind=congestion -rd title="baltoro_phs 5_1_global_route.odb at $(PICTURE_COMMIT)" -rd out_png=$@ -r flow/picture.py)
+
 # The final database timed as the ECO rounds time it, in each mode, beside sign-off's figures
 final-timing: $(FLOW)/reports/final_timing.done
 $(FLOW)/reports/final_timing.done: $(call inputs,$(FLOW)/6_final.odb flow/final_timing.tcl sdc/baltoro_phs_shift.sdc $(ROUTED_COMMON))
@@ -191,30 +211,34 @@ $(FLOW)/reports/final_timing.done: $(call inputs,$(FLOW)/6_final.odb flow/final_
 	@touch $@
 
 # Own checks on what the flow produced
-checks: $(FLOW)/3_3_place.odb
-	python3 scripts/cell_audit.py $(FLOW)/1_synth.v $(FLOW)/2_1_floorplan.v $(FLOW)/3_3_place.v
-	python3 scripts/slvt_share.py $(FLOW)/3_3_place.v
-	$(OPENROAD_RUN) -python scripts/floorplan_check.py $(FLOW)/3_3_place.odb $(FLOW)/scan_chains.txt
+checks: $(FLOW)/3_4_spares.odb
+	python3 scripts/cell_audit.py $(FLOW)/1_synth.v $(FLOW)/2_1_floorplan.v $(FLOW)/3_3_place.v $(FLOW)/3_4_spares.v
+	python3 scripts/slvt_share.py $(FLOW)/3_4_spares.v
+	$(OPENROAD_RUN) -python scripts/floorplan_check.py $(FLOW)/3_4_spares.odb $(FLOW)/scan_chains.txt
+	$(OPENROAD_RUN) -python scripts/spare_check.py $(FLOW)/3_4_spares.odb $(FLOW)/spares.txt
 
 # The same on the routed database, with every netlist the flow wrote
 checks-final: $(FLOW)/6_final.odb
 	@mkdir -p $(FLOW)/reports
-	set -o pipefail; python3 scripts/cell_audit.py $(FLOW)/1_synth.v $(FLOW)/2_1_floorplan.v $(FLOW)/3_3_place.v \
+	set -o pipefail; python3 scripts/cell_audit.py $(FLOW)/1_synth.v $(FLOW)/2_1_floorplan.v $(FLOW)/3_3_place.v $(FLOW)/3_4_spares.v \
 		$(FLOW)/4_1_cts.v $(FLOW)/4_2_shift_hold.v $(FLOW)/5_1_global_route.v $(FLOW)/5_2_detail_route.v $(FLOW)/5_3_eco_1.v $(FLOW)/5_3_eco_2.v $(FLOW)/5_3_eco.v $(FLOW)/6_final.v \
 		| tee $(FLOW)/reports/cell_audit.txt
 	python3 scripts/slvt_share.py $(FLOW)/6_final.v
 	$(OPENROAD_RUN) -python scripts/floorplan_check.py $(FLOW)/6_final.odb $(FLOW)/scan_chains.txt
+	set -o pipefail; $(OPENROAD_RUN) -python scripts/spare_check.py $(FLOW)/6_final.odb $(FLOW)/spares.txt \
+		| tee $(FLOW)/reports/spare_check.txt
 
 # Each own check must fail on its bad input
 check-fails:
 	! python3 scripts/cell_audit.py tests/cases/audit_excluded_cells.v
+	! python3 scripts/cell_audit.py tests/cases/audit_clock_load.v
 	! python3 scripts/slvt_share.py tests/cases/slvt_over_share.v
 	! $(OPENROAD_RUN) -python scripts/floorplan_check.py tests/cases/floorplan_bad.def tests/cases/floorplan_bad_chains.txt
 	@echo "every own check failed on its bad input"
 
 # What CI runs of the flow: through global placement, the early sign-off on the placed database, own checks
-ci-flow: global-place place place-report checks check-fails
-	signoff run signoff/baltoro_phs.toml -j $(FLOW_THREADS) --early $(FLOW)/3_3_place.odb --out build/signoff_early
+ci-flow: global-place place spares place-report checks check-fails
+	signoff run signoff/baltoro_phs.toml -j $(FLOW_THREADS) --early $(FLOW)/3_4_spares.odb --out build/signoff_early
 
 # From a clean build/flow to GDS, then the whole sign-off and the own checks; every step runs,
 # and any failure fails the target
@@ -227,6 +251,7 @@ flow-signoff:
 	signoff run signoff/baltoro_phs.toml -j $(FLOW_THREADS) --out build/signoff_full || status=1; \
 	$(MAKE) checks-final check-fails || status=1; \
 	$(MAKE) final-timing || status=1; \
+	$(MAKE) pictures || status=1; \
 	mkdir -p build/handoff/reports; \
 	cp build/signoff_full/report.json build/handoff/reports/signoff_report.json || status=1; \
 	cp $(FLOW)/reports/cell_audit.txt build/handoff/reports/cell_audit.txt || status=1; \

@@ -1,5 +1,5 @@
 # Hand-off views of the final database: a timing model or the constraints of one corner or mode
-# per session, or else the database, abstract, netlists, parasitics, GDS, scan chains and pin order
+# per session, or else the database, abstract, netlists, parasitics, GDS, scan chains, spare list and pin order
 source flow/settings.tcl
 set_thread_count $threads
 set out build/handoff
@@ -59,6 +59,23 @@ foreach inst [[ord::get_db_block] getInsts] {
     }
 }
 write_verilog -remove_cells [dict keys $physical] $out/baltoro_phs.v
+
+# Spare cells for metal-only changes, as the final database has them
+set file [open $out/baltoro_phs_spares.txt w]
+puts $file "# instance cell group x_um y_um orientation, lower-left corner, written from build/flow/6_final.odb by flow/handoff.tcl"
+set units [[ord::get_db_tech] getDbUnitsPerMicron]
+set spares {}
+foreach inst [[ord::get_db_block] getInsts] {
+    if {![regexp {^spare_(g\d+)_} [$inst getName] -> group]} continue
+    lassign [$inst getLocation] x y
+    lappend spares [format "%-22s %-22s %s %.3f %.3f %s" [$inst getName] [[$inst getMaster] getName] $group \
+        [expr {double($x) / $units}] [expr {double($y) / $units}] [$inst getOrient]]
+}
+if {[llength $spares] == 0} {
+    error "handoff: the final database has no spare cells"
+}
+puts $file [join [lsort -dictionary $spares] "\n"]
+close $file
 
 # ASAP7 has one set of extraction rules, so one SPEF serves SS, TT and FF
 foreach corner {ss tt ff} {

@@ -1,6 +1,6 @@
 # Placed timing at SS in one mode, and the checks that stop the flow
 source flow/libs.tcl
-read_db build/flow/3_3_place.odb
+read_db build/flow/3_4_spares.odb
 source $kit_dir/setRC.tcl
 set_routing_layers -signal $min_routing_layer-$max_signal_layer -clock $min_routing_layer-$max_signal_layer
 estimate_parasitics -placement

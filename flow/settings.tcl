@@ -47,3 +47,11 @@ set min_clock_layer M4
 # Global and detailed routing
 set route_layer_adjustment 0.25
 set fill_cells {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL}
+
+# Spare cells, a group on each square of the pitch; squares with many control-unit registers get two
+set spare_cells {INVx1_ASAP7_75t_L INVx1_ASAP7_75t_L NAND2xp5_ASAP7_75t_L NAND2xp5_ASAP7_75t_L NOR2xp67_ASAP7_75t_L NOR2xp67_ASAP7_75t_L AOI21xp5_ASAP7_75t_L OAI21xp5_ASAP7_75t_L OAI21xp5_ASAP7_75t_L OAI22xp5_ASAP7_75t_L AND2x2_ASAP7_75t_L OR2x2_ASAP7_75t_L XNOR2xp5_ASAP7_75t_L XNOR2xp5_ASAP7_75t_L SDFHx1_ASAP7_75t_L SDFHx1_ASAP7_75t_L BUFx4_ASAP7_75t_L}
+set spare_pitch_um 24.0
+set spare_dense_units {u_ctx_update u_core_select u_dispatch u_pending}
+set spare_dense_flops 100
+set spare_macro_clearance_um 1.0
+set spare_max_distance_um 58.0

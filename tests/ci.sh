@@ -24,18 +24,57 @@ step() {
     fi
 }
 
+# Clock-net audit on an INVx2 dummy load, which it must reject for that load alone
+audit_clock_load() {
+    local output status
+    output=$(python3 scripts/cell_audit.py tests/cases/audit_clock_load.v)
+    status=$?
+    echo "$output"
+    [ $status -eq 1 ] && [ "$(grep -c " x " <<<"$output")" -eq 1 ] &&
+        grep -q "1 x INVx2_ASAP7_75t_L (pins A, Y on a clock net), e.g. u_dummy" <<<"$output"
+}
+
+# Spare check and the spare-flop rule of the floorplan check on bad copies of the spare database;
+# each case must fail with the finding that its generator names
+spare_bad_cases() {
+    local folder=build/ci/spare_cases
+    local checks=0 result=0
+    openroad -no_init -threads 4 -exit -python tests/cases/spare_bad_inputs.py build/flow/3_4_spares.odb \
+        build/flow/spares.txt build/flow/scan_chains.txt $folder || return 1
+    while IFS=$'\t' read -r check database list finding; do
+        checks=$((checks + 1))
+        local log=$folder/${checks}_$check.log
+        if openroad -no_init -threads 4 -exit -python scripts/${check}_check.py "$database" "$list" >"$log" 2>&1; then
+            echo "FAIL  $check check passed $database with $list"
+            result=1
+        elif grep -qxF "FAIL: $finding" "$log"; then
+            echo "pass  $check check failed on $(basename "$database") with $(basename "$list"): $finding"
+        else
+            echo "FAIL  $check check on $database did not find: $finding"
+            grep -E "^FAIL|check: " "$log" | head -n 5
+            result=1
+        fi
+    done <$folder/cases.txt
+    [ $checks -eq 6 ] || { echo "spare cases: $checks of 6 ran"; return 1; }
+    return $result
+}
+
 # Sign-off of the sources: lock, design.json, every bench run, coverage, mutants
 step function signoff run signoff/baltoro_phs.toml --only lock,design,bench,coverage,mutants --out build/ci/function
 
 # Flow through placement, the early sign-off on the placed database, and the own checks
 step flow make ci-flow
 
+# Bad inputs of the own checks that are generated or need more than an exit status
+step audit_bad_case audit_clock_load
+step spare_bad_case spare_bad_cases
+
 # Four-state reset simulation on the synthesized netlist, and its bad case
 step xcheck bash tests/xcheck/run.sh
 step xcheck_bad_case bash tests/xcheck/run.sh bad
 
 # Scan shift simulation through every chain of the placed netlist, and its bad cases
-step scan bash tests/scan/run.sh build/flow/3_3_place.v build/flow/scan_chains.txt
+step scan bash tests/scan/run.sh build/flow/3_4_spares.v build/flow/scan_chains.txt
 step scan_bad_case bash tests/scan/run.sh --expect-fail-case
 
 echo "${failures[*]:-}" >build/ci/failures.txt

@@ -65,8 +65,9 @@ for chain in chains:
             errors.append(f"chain {index}: {flop} has no output connected")
     chain["inverting"] = inverting
 
+# Spare flops stand outside every chain, with their clock tied off
 for flop, master in masters.items():
-    if master.startswith("SDF") and flop not in seen:
+    if master.startswith("SDF") and flop not in seen and not re.match(r"spare_g\d{2,}_", flop):
         errors.append(f"scan flop {flop} is in no chain")
 
 indices = sorted(chain["index"] for chain in chains)
