@@ -8,20 +8,21 @@ read_db $routed
 dont_use_cells
 # Hold buffers serve hold repair only: as wire or slew buffers each one costs about 50 ps of setup
 set_dont_use [get_lib_cells */HB*]
+
+# The SDC's port budgets take the register nearest the mean clock arrival as it stands when the SDC
+# is read. Read before the extraction, it picked that register on bare wires, and input-port hold read
+# 4 to 5 ps better than in sign-off, which reads its extraction first.
+foreach corner $flow_corners {
+    read_spef -corner $corner [file rootname $routed].spef
+}
 set flow_scan_free 1
 set ::clock_tree_built 1
 read_sdc sdc/baltoro_phs_$::env(ECO_MODE).sdc
 wire_parasitics
-
-foreach corner $flow_corners {
-    read_spef -corner $corner [file rootname $routed].spef
-}
 timing_summary "[file tail [file rootname $routed]] $::env(ECO_MODE)"
 
 # The repair times its changed nets on estimated wires, which read 19 ps better than their extraction
 # after the incremental route, so setup keeps 20 ps.
-# Sign-off read hold up to 7 ps worse than the last round on the same database (run 12: 5.4 ps
-# at FF in func, 6.8 ps at SS in shift), since the repair times its new nets on estimated wires.
 # Hold keeps 10 ps here, as at global route: a larger margin than there puts thousands of
 # endpoints under it, and the repair then runs for tens of minutes.
 set hold_margin 10

@@ -6,15 +6,15 @@ write_db build/flow/6_final.odb
 write_def build/flow/6_final.def
 write_verilog build/flow/6_final.v
 
-# Functional mode as sign-off reads it, scan enable held
-set ::clock_tree_built 1
-read_sdc sdc/baltoro_phs_func.sdc
+# Functional mode as sign-off reads it, scan enable held, on the extraction read ahead of the SDC
 source $kit_dir/setRC.tcl
 define_process_corner -ext_model_index 0 $kit_dir/rcx_patterns.rules
 extract_parasitics -ext_model_file $kit_dir/rcx_patterns.rules
 write_spef build/flow/6_final.spef
 read_spef -corner ss build/flow/6_final.spef
 read_spef -corner ff build/flow/6_final.spef
+set ::clock_tree_built 1
+read_sdc sdc/baltoro_phs_func.sdc
 timing_summary final
 
 file mkdir build/flow/reports

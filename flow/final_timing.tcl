@@ -4,13 +4,15 @@
 set flow_corners {ss tt ff}
 source flow/corners.tcl
 read_db build/flow/6_final.odb
+
+# Extraction ahead of the SDC, so that the port budgets refer to the same register as in sign-off
+foreach corner $flow_corners {
+    read_spef -corner $corner build/flow/6_final.spef
+}
 set flow_scan_free 1
 set ::clock_tree_built 1
 read_sdc sdc/baltoro_phs_$::env(FLOW_MODE).sdc
 wire_parasitics
-foreach corner $flow_corners {
-    read_spef -corner $corner build/flow/6_final.spef
-}
 timing_summary "final $::env(FLOW_MODE)"
 
 file mkdir build/flow/reports

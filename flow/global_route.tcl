@@ -4,6 +4,12 @@ read_db build/flow/4_2_shift_hold.odb
 dont_use_cells
 # Hold buffers serve hold repair only: as wire or slew buffers each one costs about 50 ps of setup
 set_dont_use [get_lib_cells */HB*]
+
+# The router needs the clocks, so the SDC comes before the route and picks the register for the
+# port budgets on placement estimates. Those put input-port hold about 3 ps under sign-off's choice,
+# and bare wires about 9 ps over it.
+wire_parasitics
+estimate_parasitics -placement
 set flow_scan_free 1
 set ::clock_tree_built 1
 read_sdc sdc/baltoro_phs_func.sdc
@@ -24,7 +30,7 @@ repair_design -slew_margin 10 -cap_margin 10
 repair_timing -setup -setup_margin 40
 unset_dont_use [get_lib_cells */HB*]
 # Hold keeps 10 ps here. With 20 ps, 4,211 endpoints fell under the margin and the repair ran
-# for over 20 minutes without finishing; the ECO rounds on the extracted database keep 15 ps.
+# for over 20 minutes without finishing; the ECO rounds on the extracted database keep 10 ps too.
 repair_timing -hold -hold_margin 10
 global_connect
 detailed_placement
