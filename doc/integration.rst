@@ -44,6 +44,9 @@ the scripts.
      - constraints of the two modes as the timer resolved them at SS
    * - ``baltoro_phs_pin_order.txt``
      - every signal pin with its edge, layer, routing track and centre, in order along each edge
+   * - ``baltoro_phs_spares.txt``
+     - every spare cell with its cell, group, lower-left corner and orientation, for a
+       metal-only change (see "Spare cells" below)
    * - ``baltoro_phs_scan_chains.txt``
      - the eight chains, each with its domain, scan-in and scan-out ports, length and flops in
        shift order
@@ -223,6 +226,45 @@ buffers and inverters of x4 and up and the ICG. An audit script checks every net
 synthesis to the routed database, and its report is among the hand-off views. LVT is
 unrestricted and SLVT is kept under 28% of the cells. A chip-level ECO on the block must
 use the same list.
+
+Spare cells
+-----------
+
+The base layers hold spare cells for a metal-only change of a few tens of gates, such as
+a new register field, a compare, or a counter or state bit. They stand in groups over the
+cell rows of both arms, about 24 um apart and closer over the context update, core
+selector, dispatch and pending-store control, and none stands in a macro halo, a hold
+channel or the notch. "Baltoro-PHS plan" gives the mix, the count and the largest
+distance from any row to the nearest group of each kind. ``baltoro_phs_spares.txt``
+lists them as the final database has them.
+
+Each group ``gNN`` holds two inverters, two each of ``NAND2``, ``NOR2``, ``OAI21`` and
+``XNOR2``, one each of ``AOI21``, ``OAI22``, ``AND2`` and ``OR2``, two scan flops
+(``SDFHx1``), a ``BUFx4`` that may drive a clock branch, and a tie-high and a tie-low
+cell. Every input of the group is on the net ``spare_gNN_low`` from its tie-low cell, and
+every output is open. The gates, the buffer and the ties are marked dont_touch in the
+database, so that no repair has sized or removed them. The flops are not, because the
+tree builder stops on a dont_touch flop. Their clock pins are tied low and they belong to
+no scan chain.
+
+A change uses the spares as follows:
+
+1. Pick the group nearest the logic to change from the list, and further groups beside it
+   for a larger change.
+2. In a script on ``baltoro_phs.odb``, take each used pin off ``spare_gNN_low``, connect
+   it and the spare's output to the functional nets, and clear the spare's dont_touch.
+   Keep the unused inputs of a used cell on the tie net.
+3. A spare flop takes its clock from the leaf clock net of its domain nearest to it, or
+   from the group's ``BUFx4`` driven by that net where the leaf is already loaded. Its
+   ``SE`` and ``SI`` stay tied low, so the new flop is not scanned. Add it to the scan
+   notes with the change.
+4. Route the changed nets incrementally on M1 to M7 (``global_route
+   -start_incremental``, ``odb::dbWire_destroy`` on each changed net, ``global_route
+   -end_incremental``, ``detailed_route``), then time, extract and sign off as for the
+   block itself.
+
+Only wiring changes. Every spare is already placed (status FIRM) and powered by the rails,
+so the cells, their placement and the layers inside them stay as they are.
 
 Estimates
 ---------

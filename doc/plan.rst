@@ -632,6 +632,108 @@ registers that load rarely, such as the dispatch queue entries, are clock-gated 
 ICG cell behind its wrapper, and its test enable is tied to ``scan_en`` so that every
 gated flop shifts.
 
+Spare cells
+~~~~~~~~~~~
+
+The base layers carry spare cells, so that a functional change of a few tens of gates
+(a register field, a compare, a counter or state bit) can be made in metal only once the
+base layers are fixed. The mix follows the cells that the control logic is built from. In
+the synthesized netlist ``OAI21`` (3,856), ``NAND2`` (3,785), inverters (3,468), ``AOI21``
+(2,830) and ``OAI22`` (1,879) lead, followed by ``AND2``, ``XNOR2``, ``NOR2`` and ``OR2``.
+A group therefore holds the cells below, all from the approved list, with every input on
+its own tie-low cell and every output open.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 12 48
+
+   * - Cell
+     - In a group
+     - Use in a change
+   * - ``INVx1``
+     - 2
+     - inversion, polarity of an enable
+   * - ``NAND2xp5``, ``NOR2xp67``
+     - 2 each
+     - any small function, decode
+   * - ``AOI21xp5``, ``OAI21xp5``, ``OAI22xp5``
+     - 1, 2, 1
+     - a mux or an enable in one stage
+   * - ``AND2x2``, ``OR2x2``
+     - 1 each
+     - positive logic with drive
+   * - ``XNOR2xp5``
+     - 2
+     - one bit of a compare or an increment
+   * - ``SDFHx1``
+     - 2
+     - a state bit or a counter bit, the scan flop of the design
+   * - ``BUFx4``
+     - 1
+     - a clock branch for the spare flops (x4, approved for clock nets), or a data buffer
+   * - ``TIELOx1``, ``TIEHIx1``
+     - 1 each
+     - the tie of the group's spare inputs, and a constant one for the change
+
+A group is 19 cells and 2.04 um2. A 4-bit counter with its enable takes the flops of two
+groups and about ten gates, and an 8-bit compare the ``XNOR2`` cells of four groups with
+a ``NAND2`` and ``NOR2`` tree, so a change of a few tens of gates draws on two to four
+neighbouring groups.
+
+The groups stand on a square pitch of 24 um over the core, one at the centre of each
+square, or at the nearest point of the square that is at least 3 um inside the rows and
+outside the keep-out areas where a macro covers the centre. Each macro is kept out with
+its 2 um halo, its 3 um hold channel and a clearance of 1 um, which covers every macro
+halo and hold channel and leaves the hold buffers at the macro pins alone. The notch has
+no rows. A square that holds at least 100 registers of the context update, core
+selector, dispatch and pending-store units gets two groups on its diagonal, at a quarter
+and three quarters of the pitch, in place of one. The spare stage finds these squares
+from the placed registers' names, then puts each cell on the nearest free sites of the
+legal placement and fixes it there (status FIRM), so no later stage moves it.
+
+On the L at 32 cores this gives 36 groups, 22 of them in 13 dense squares (four targets
+in dense squares find no free point), and 684 cells of 73.5 um2. That is 1.4% of the
+placed cells and 1.1% of the cell area, and adds 0.4 points of utilization. The largest
+Manhattan distance from any row point of the L, outside the macros and their halos, to
+the nearest spare of each kind is:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 15 45
+
+   * - Cell
+     - Spares
+     - Largest distance
+   * - ``AND2x2``
+     - 36
+     - 57.2 um
+   * - ``OAI21xp5``, ``OAI22xp5``
+     - 72, 36
+     - 56.5 um
+   * - ``TIELOx1``, ``INVx1``
+     - 36, 72
+     - 56.4, 56.2 um
+   * - ``NAND2xp5``, ``TIEHIx1``
+     - 72, 36
+     - 56.1 um
+   * - ``NOR2xp67``, ``AOI21xp5``, ``BUFx4``
+     - 72, 36, 36
+     - 55.9, 55.8, 55.8 um
+   * - ``XNOR2xp5``, ``SDFHx1``, ``OR2x2``
+     - 72, 72, 36
+     - 55.7, 55.6, 55.4 um
+
+Every worst point lies at the top of a hold channel of the pending row, just under the
+notch. The channels are 33.6 um tall, no spare may stand in them, and the nearest rows
+where a group may stand are below the row's keep-out, about 45 um down. Elsewhere a
+point is at most about one pitch from a group. The figures come from the spare check on
+the placed database of the spare stage, and every later stage keeps the spares where
+they are.
+
+The spare check holds the final database to these figures, rounded up to 58 um
+(``spare_max_distance_um`` in the flow settings), and to the count and cell of every spare,
+its place, its dont_touch mark and its open outputs and tied inputs.
+
 Verification
 ------------
 
