@@ -39,9 +39,25 @@ sta::redirect_string_begin
 check_setup -verbose -unconstrained_endpoints -no_clock -multiple_clock -loops -generated_clocks
 set messages [sta::redirect_string_end]
 puts $messages
-if {[string trim $messages] ne ""} {
-    lappend failures "check_setup is not clean"
+
+# Spare flops have their clock pin tied off, so they are the only unclocked registers allowed
+set unclocked 0
+set spare_pins 0
+foreach line [split [string trim $messages] "\n"] {
+    set line [string trim $line]
+    if {$line eq ""} continue
+    if {[regexp {^Warning: There (?:is|are) (\d+) unclocked register/latch pins?\.$} $line -> count]} {
+        set unclocked $count
+    } elseif {[regexp {^spare_g\d+_sdfh_\d+/CLK$} $line]} {
+        incr spare_pins
+    } else {
+        lappend failures "check_setup is not clean: $line"
+    }
 }
+if {$unclocked != $spare_pins} {
+    lappend failures "check_setup: $unclocked unclocked register pins, of which $spare_pins are spare flop clocks"
+}
+puts "check_setup: $spare_pins spare flop clock pins unclocked"
 
 # Macros: placed, inside the die, off the notch, apart from each other with their halos
 set die [$block getDieArea]
