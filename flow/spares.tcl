@@ -72,20 +72,55 @@ proc on_row {x y} {
     return 0
 }
 
-# Nearest legal site run for a cell of the given width, by Manhattan distance from its centre to the point
-proc free_site {px py width} {
+# Busy stretches of each row, merged and sorted, as a list of starts and a list of ends
+foreach y $row_ys {
+    set starts {}
+    set ends {}
+    set stretches [expr {[dict exists $occupied $y] ? [dict get $occupied $y] : {}}]
+    foreach stretch [lsort -integer -index 0 $stretches] {
+        lassign $stretch stretch_start stretch_end
+        if {[llength $ends] && $stretch_start <= [lindex $ends end]} {
+            lset ends end [expr {max([lindex $ends end], $stretch_end)}]
+        } else {
+            lappend starts $stretch_start
+            lappend ends $stretch_end
+        }
+    }
+    dict set busy $y [list $starts $ends]
+}
+
+proc take_sites {y x width} {
+    lassign [dict get $::busy $y] starts ends
+    set index [expr {[lsearch -bisect -integer $starts $x] + 1}]
+    dict set ::busy $y [list [linsert $starts $index $x] [linsert $ends $index [expr {$x + $width}]]]
+}
+
+# Nearest legal site run for a cell of the given width, by Manhattan distance from its centre to the
+# point. Free runs within the window come first; a run outside it is at least the window away, so the
+# whole row is searched only when nothing nearer was found.
+proc nearest_site {px py width window} {
     set best {}
     set best_cost {}
     foreach y $::row_ys {
         set dy [expr {abs($y + $::row_height / 2 - $py)}]
         if {$dy > [um 8]} continue
-        set taken [lsort -integer -index 0 [expr {[dict exists $::occupied $y] ? [dict get $::occupied $y] : {}}]]
+        lassign [dict get $::busy $y] starts ends
         foreach segment [dict get $::segments $y] {
             lassign $segment x0 x1 orient site_width
-            set start $x0
-            foreach stretch [concat $taken [list [list $x1 $x1]]] {
-                lassign $stretch busy_start busy_end
-                set end [expr {min($busy_start, $x1)}]
+            set low $x0
+            set high $x1
+            if {$window > 0} {
+                set low [expr {max($x0, $px - $window)}]
+                set high [expr {min($x1, $px + $window)}]
+            }
+            set index [expr {[lsearch -bisect -integer $ends $low] + 1}]
+            set start [expr {$index > 0 ? max($x0, [lindex $ends [expr {$index - 1}]]) : $x0}]
+            while {$start < $high} {
+                if {$index < [llength $starts]} {
+                    set end [expr {min([lindex $starts $index], $x1)}]
+                } else {
+                    set end $x1
+                }
                 set x [expr {max($start, min($end - $width, $px - $width / 2))}]
                 set x [expr {$x0 + int(ceil(double($x - $x0) / $site_width)) * $site_width}]
                 if {$x >= $start && $x + $width <= $end} {
@@ -95,9 +130,20 @@ proc free_site {px py width} {
                         set best_cost $cost
                     }
                 }
-                set start [expr {max($start, $busy_end)}]
+                if {$index >= [llength $starts]} break
+                set start [expr {max($start, [lindex $ends $index])}]
+                incr index
             }
         }
+    }
+    return [list $best $best_cost]
+}
+
+proc free_site {px py width} {
+    set window [um 20]
+    lassign [nearest_site $px $py $width $window] best cost
+    if {$best eq "" || $cost >= $window} {
+        lassign [nearest_site $px $py $width 0] best cost
     }
     return $best
 }
@@ -198,7 +244,7 @@ foreach point $points {
         $inst setOrient $orient
         $inst setLocation $x $y
         $inst setPlacementStatus FIRM
-        dict lappend occupied $y [list $x [expr {$x + [$master getWidth]}]]
+        take_sites $y $x [$master getWidth]
         foreach iterm [$inst getITerms] {
             if {[$iterm getSigType] in {POWER GROUND}} continue
             if {$cell eq "TIELOx1_ASAP7_75t_L" && [$iterm isOutputSignal]} {
