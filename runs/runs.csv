@@ -16,3 +16,4 @@ run,record,num_cores,stage_reached,wns_ps,tns_ns,hold_ps,overflow,drc,cell_area_
 15,12_eco_slew_trigger.rst,32,ECO rerun with 1% slew trigger and shift round,7.0,0.0,-1.8,0,0,6874.5,49663,sign-off FAIL: two hold endpoints (0.3 and 1.8 ps); one clock pin 74.7 ps at TT; setup met
 16,13_closing_run.rst,32,global route (stopped),-106.3,-13.685,4.2,0,,,,first start with a 20 ps hold margin at global route; its hold repair stalled and the run was stopped
 17,13_closing_run.rst,32,ECO fill GDS sign-off,28.7,0.0,6.0,0,0,6884.9,49658,make signoff from a clean clone at 4e732f8; every check passed but stale pending rows and the record; SIGNOFF PASS after the rows were removed and the figures recorded
+18,14_spare_cells.rst,32,global route,19.8,0.0,12.5,0,,,,spare stage (36 groups of 19 cells) on the placed database; clock tree -15.4 ps and global route +19.8 ps against -13.9 and +35.1 ps in release 1.0; no overflow
