@@ -17,3 +17,4 @@ run,record,num_cores,stage_reached,wns_ps,tns_ns,hold_ps,overflow,drc,cell_area_
 16,13_closing_run.rst,32,global route (stopped),-106.3,-13.685,4.2,0,,,,first start with a 20 ps hold margin at global route; its hold repair stalled and the run was stopped
 17,13_closing_run.rst,32,ECO fill GDS sign-off,28.7,0.0,6.0,0,0,6884.9,49658,make signoff from a clean clone at 4e732f8; every check passed but stale pending rows and the record; SIGNOFF PASS after the rows were removed and the figures recorded
 18,14_spare_cells.rst,32,global route,19.8,0.0,12.5,0,,,,spare stage (36 groups of 19 cells) on the placed database; clock tree -15.4 ps and global route +19.8 ps against -13.9 and +35.1 ps in release 1.0; no overflow
+19,16_release_1_1.rst,32,make signoff from a clean clone,20.7,0.0,10.0,0,0,6956.7,50320,release 1.1 at 562c54e: 684 spare cells; ECO times the ports as sign-off does; SIGNOFF PASS (29 passed) and every own script passed

@@ -11,34 +11,35 @@ the thresholds, the hash seed, the handler table and the counters.
 The block is one flat level, `baltoro_phs`, on ASAP7 with the yield-approved cell list, at
 833 MHz (1.20 ns), with 13 SRAM macros on an L-shaped outline, full scan and clock gating.
 
-![Routed layout at 32 cores](runs/pictures/13_final.png)
+![Routed layout of release 1.1 by unit, with the clock tree and the 36 spare groups](runs/pictures/16_routed.png)
 
 ## Targets and results
 
-Every figure is from the closing run, record 13: `make signoff` from a clean clone at
-commit 4e732f8 on 8 threads, with its sign-off report recorded again after the stale
-pending rows were removed. The block is signed off: `signoff run
-signoff/baltoro_phs.toml` gives SIGNOFF PASS on that build.
+Every figure of release 1.1 is from record 16: `make signoff` from a clean clone at
+commit 562c54e, beside the locked limits, on 8 threads, which gave SIGNOFF PASS with 29
+checks passed and exited 0 with every own script passing. Release 1.0's figures are from
+record 13 and stand where they did not move.
 
-| Target | Limit | Measured | Source |
-|---|---|---|---|
-| Setup, `clk` at SS (0.63 V, 100 C), 5% OCV, both modes | met | +28.7 ps | sign-off slack |
-| Hold at SS, TT and FF, both modes | met | +6.0 ps (`in_desc[26]` at FF) | sign-off slack |
-| Sustained dispatch rate | at least 400 Gb/s | 424.1 Gb/s (three-packet messages, all payloads held) | bench `+test=workload` |
-| One long message at line rate during its header handler | at least 400 Gb/s | 454.9 Gb/s | bench `+test=long_message` |
-| Latency, accepted payload to `dsp_valid` | at most 8 cycles | 7 cycles | bench `+test=latency` |
-| Placed cells | about 48,000 | 49,658 (`NUM_CORES` 32) | sign-off |
-| Excluded cells in any netlist | none | none in the eleven netlists from synthesis to the final one | own audit |
-| SLVT share | at most 28% | 1.4% (716 of 49,658 cells) | own check on the final netlist |
-| Static IR drop per rail | at most 3% | 1.88% VDD, 1.64% VSS | sign-off ir |
-| Clock-pin slew at TT | at most 60 ps | 30.2 ps | sign-off clocks |
-| Port registers against the mean clock arrival, func | within 60 ps (5% of the period) | 12.3 ps | sign-off clocks |
-| Slew, capacitance, fanout | Liberty and SDC limits | met | sign-off electrical |
-| Outline | 25,326 um2 box at most, L fixed at RTL freeze | 188.352 x 134.460 um box, notch 75.168 x 60.480 um, 53.8% utilization | sign-off goals, own floorplan check |
-| Final netlist against the RTL | proved | 29,358 of 29,359 points proved, one on random cycles | sign-off rtl |
-| DRC, LVS, routing, grid, placement, macros, equivalence, gate simulation, crossings | clean | clean | sign-off |
-| Four-state reset simulation, scan shift through eight chains | pass | pass | own scripts |
-| Power of the workload | | 114.8 mW (estimate: typical-only macro views) | sign-off power |
+| Target | Limit | Release 1.1 | Release 1.0 | Source |
+|---|---|---|---|---|
+| Setup, `clk` at SS (0.63 V, 100 C), 5% OCV, both modes | met | +20.7 ps | +28.7 ps | sign-off slack |
+| Hold at SS, TT and FF, both modes | met | +10.0 ps (a scan-in at FF) | +6.0 ps (`in_desc[26]` at FF) | sign-off slack |
+| Sustained dispatch rate | at least 400 Gb/s | 424.1 Gb/s (three-packet messages, all payloads held) | | bench `+test=workload` |
+| One long message at line rate during its header handler | at least 400 Gb/s | 454.9 Gb/s | | bench `+test=long_message` |
+| Latency, accepted payload to `dsp_valid` | at most 8 cycles | 7 cycles | | bench `+test=latency` |
+| Placed cells | about 48,000 | 49,636, and 684 spare cells (50,320 in all) | 49,658 | sign-off, spare check |
+| Spare cells | about 1 to 2% of the placed cells | 36 groups of 19 cells, 1.4% of the cells, 73.5 um2; every row point within 57.2 um of each kind | none | own spare check |
+| Excluded cells in any netlist, every cell on a clock net | none | none in the twelve netlists from synthesis to the final one | none in eleven (clock-net drivers only) | own audit |
+| SLVT share | at most 28% | 1.2% (623 of 50,320 cells) | 1.4% | own check on the final netlist |
+| Static IR drop per rail | at most 3% | 1.88% VDD, 1.64% VSS | | sign-off ir |
+| Clock-pin slew at TT | at most 60 ps | 28.3 ps | 30.2 ps | sign-off clocks |
+| Port registers against the mean clock arrival, func | within 60 ps (5% of the period) | 17.4 ps at SS, 12.3 ps at TT | within 17 ps at every corner | sign-off clocks |
+| Slew, capacitance, fanout | Liberty and SDC limits | met | | sign-off electrical |
+| Outline | 25,326 um2 box at most, L fixed at RTL freeze | 188.352 x 134.460 um box, notch 75.168 x 60.480 um; cells and macros 59.2% of the L core | 58.8% | sign-off goals, own floorplan check |
+| Final netlist against the RTL | proved | 29,358 of 29,359 points proved, one on random cycles | | sign-off rtl |
+| DRC, LVS, routing, grid, placement, macros, equivalence, gate simulation, crossings | clean | clean | | sign-off |
+| Four-state reset simulation, scan shift through eight chains | pass | pass on the RTL, the synthesized and the final netlist; eight chains | four-state on the final netlist by hand | own scripts |
+| Power of the workload | | 114.8 mW (estimate: typical-only macro views) | | sign-off power |
 
 ## Using it
 
@@ -47,11 +48,11 @@ The test command, which CI runs through `.ci/run`, is
     make test
 
 It runs `signoff run signoff/baltoro_phs.toml --only lock,design,bench,coverage,mutants`, the flow
-from synthesis through placement with the early sign-off on the placed database and the
-project's own checks (cell-list audit, SLVT share, floorplan and scan rules, each also on
-a bad input that it must reject), the four-state reset simulation and the scan shift
-simulation. It takes about 16 minutes on 8 threads and closes with a line
-`ci: N passed, N failed`.
+from synthesis through placement and the spare cells with the early sign-off on that
+database, and the project's own checks (cell-list audit with its clock-net rule, SLVT
+share, floorplan and scan rules, spare check, each also on bad inputs that it must
+reject), the four-state reset simulation and the scan shift simulation. It takes about 19
+minutes on 8 threads and closes with a line `ci: N passed, N failed`.
 
 Other targets:
 
@@ -61,10 +62,11 @@ Other targets:
 | `make bench` | sign-off checks lock, design and bench |
 | `make flow-all` | the whole flow to `build/flow/6_final.gds` |
 | `make flow-signoff` | the flow from a clean build to GDS and the hand-off views, then every sign-off check and the own scripts |
-| `make signoff` | `flow-signoff`, then the four-state and scan shift simulations on the final build (about 3 hours on 8 threads) |
-| `make handoff` | routed database, GDS, abstract LEF, netlists, SPEF, timing models at SS, TT and FF, SDC of both modes, pin order and scan chains in `build/handoff` (see doc/integration.rst); `make signoff` adds the audit and sign-off reports |
+| `make signoff` | `flow-signoff`, then the four-state simulation on the synthesized and the final netlist and the scan shift simulation on the final netlist (about 3 hours on 8 threads) |
+| `make handoff` | routed database, GDS, abstract LEF, netlists, SPEF, timing models at SS, TT and FF, SDC of both modes, pin order, scan chains and spare list in `build/handoff` (see doc/integration.rst); `make signoff` adds the audit and sign-off reports |
 | `make final-timing` | the final database timed as the ECO rounds time it, per mode, beside sign-off's figures |
-| `make xcheck`, `make scan-sim` | the four-state reset simulation, the scan shift simulation |
+| `make pictures` | the routed layout by unit without fill, with the clock tree and spares, and the global route's congestion map, in `build/flow/reports` |
+| `make xcheck`, `make scan-sim` | the four-state reset simulation (`XCHECK_NETLISTS` names the netlists), the scan shift simulation |
 
 Tools: the `signoff` command (sign-off of this project; only SIGNOFF PASS is signed off),
 Yosys with read_slang, OpenROAD, OpenSTA, Verilator, Icarus Verilog, KLayout, Python 3,
@@ -81,7 +83,7 @@ rumur for `make model`, and the ASAP7 platform of OpenROAD-flow-scripts in `$FLO
 | `model/` | Murphi models of the message and pipeline protocols |
 | `sdc/` | constraints of the `func` and `shift` modes |
 | `flow/` | Yosys and OpenROAD scripts, one per stage, and `flow.mk` |
-| `scripts/` | own checks: cell-list audit, SLVT share, floorplan and scan rules |
+| `scripts/` | own checks: cell-list audit, SLVT share, floorplan and scan rules, spare cells |
 | `tests/` | CI steps, four-state and scan shift simulations, bad inputs in `tests/cases/` |
 | `signoff/` | sign-off configuration, locked limits and the pending list |
 | `doc/` | plan, interface, pipeline micro-architecture, protocol models, design review, integration notes |
@@ -94,7 +96,7 @@ of 188.352 by 134.460 um with the north-east notch of 75.168 by 60.480 um, which
 L-shaped die of 20,779.6 um2. One RTL change followed, with its report line in the commit:
 the pending store's free map, whose clear and set paths ran through a 1,024-bit decode and
 failed setup in run 10. Bench, coverage, mutants, equivalence and the RTL comparison pass
-on it.
+on it. Release 1.1 changed no RTL.
 
 Closed, each with a passing check or run:
 
@@ -105,33 +107,56 @@ Closed, each with a passing check or run:
 - The RTL at full size and its testbench: twelve runs pass, coverage passes, and every
   mutant of both draws is caught.
 - The flow from synthesis to GDS with scan (eight chains), clock gating, a clock tree on
-  x4-and-up buffers only, routing on M1 to M7, three ECO rounds, fill and GDS, and every
-  sign-off check on the closing run (record 13).
+  x4-and-up buffers only, spare cells, routing on M1 to M7, three ECO rounds, fill and
+  GDS, and every sign-off check on the release run (record 16).
+- Spare cells for metal-only changes: 36 groups over the L's rows, placed by
+  `flow/spares.tcl` and held to the plan by `scripts/spare_check.py` (doc/plan.rst,
+  "Spare cells"), with a spare list among the hand-off views and the way a change uses it
+  in doc/integration.rst.
+- The cell-list audit covers every cell with a pin on a clock net, and rejects an INVx2
+  load on one.
+- `make signoff` runs the four-state simulation on the final netlist too.
+- The hold gap between the flow's timer and sign-off at the input ports: traced to the
+  register that the port budgets refer to, which the flow picked before reading the
+  extraction (record 15). The gap is 0.0 ps at TT and FF and 1.8 ps at SS on release
+  1.1, against 4.0 to 5.2 ps before.
 - Hand-off views (`make handoff`) and the integration notes (doc/integration.rst).
 
-Open: nothing in signoff/pending. Weaknesses that stay, each written down in record 13 or
+Open: nothing in signoff/pending. Weaknesses that stay, each written down in record 16 or
 its predecessors:
 
 - The macros have typical-only Liberty views, so paths through them, their power and the
   IR drop are estimates.
 - The RTL comparison rests one of 29,359 points (`u_release.closing[62]`) on random cycles
   rather than a proof.
-- Sign-off reads hold 4 to 5 ps worse than the ECO rounds on the same database, at input
-  ports into the skid registers; the 10 ps margin covers it, and the cause was not traced.
-- The DRC deck runs on a drawn sample of the die's windows (54 of 266 in the closing run).
-- The four-state simulation of the final netlist is not part of `make signoff`; it was
-  run by hand on the closing run's netlist and passed.
-- In runs 10 to 12 the tree builder hung INVx2 dummy loads on clock nets and the own
-  cell-list audit passed them, so the audit checks the cells that drive clock nets and not
-  load-only cells on them. The tree is now built without dummy loads; the audit was not
-  extended.
+- The DRC deck runs on a drawn sample of the die's windows (54 of 266 in the release run).
+- The largest distance to a spare (57.2 um) is set by the pending row's hold channels,
+  33.6 um tall strips in which no spare may stand. A change there draws on the groups
+  south of the row.
+- Spare flops are unscanned, and a flop that a change puts into use stays out of the
+  chains.
+- The clock-tree and shift-hold stages still read the SDC before their placement
+  estimates, so their hold repair refers the port budgets to a register picked on bare
+  wires. The ECO rounds, which come last, time what sign-off times.
 - Synthesis names the two reset nets (`clk_rst`, `apb_rst`) whose register-array flops get
   a reset gate cell; a new reset would have to be added there.
 
+## Release 1.1
+
+Release 1.1 is commit 562c54e and its run, record 16: `make signoff` from a clean clone
+beside the locked limits, on 8 threads, with SIGNOFF PASS and every own script passing,
+and no edit between the start of the run and its verdict. Its figures lay within 2% of
+release 1.0's recorded ones. They were then written into runs/signoff.csv by `signoff run
+--record` on the same build, in a later commit that changes nothing in the build. The
+commits after 562c54e change only the documents, the records, the placed-design report
+of CI and the speed of the spare stage, whose output is byte for byte the same. The
+hand-off views of the run are built by `make signoff` in `build/handoff`, the spare list
+among them, and runs/ keeps the excerpts of its audit, spare check and sign-off reports
+and its pictures.
+
 ## Release 1.0
 
-Release 1.0 is the closing run of record 13: `make signoff` at commit 4e732f8, with its
-figures recorded in runs/signoff.csv and the emptied pending list in the commit that
-declares the release. No RTL, constraint or flow file changed after that run. Its
-hand-off views are built by `make signoff` in `build/handoff`, and runs/ keeps the
-excerpts of its audit and sign-off reports.
+Release 1.0 is commit 472b00a. Its figures come from the closing run of record 13,
+`make signoff` at commit 4e732f8, whose verdict was read again after stale pending rows
+were removed. A clean `make signoff` at 472b00a, beside the locked limits on 8 threads,
+gave SIGNOFF PASS with 29 checks passed; runs/ has no record of that run.
