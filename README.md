@@ -10,6 +10,8 @@ the thresholds, the hash seed, the handler table and the counters.
 
 The block is one flat level, `baltoro_phs`, on ASAP7 with the yield-approved cell list, at
 833 MHz (1.20 ns), with 13 SRAM macros on an L-shaped outline, full scan and clock gating.
+Its base layers carry 684 spare cells in 36 groups, so that a change of a few tens of gates
+can be made in metal only.
 
 ![Routed layout of release 1.1 by unit, with the clock tree and the 36 spare groups](runs/pictures/16_routed.png)
 
