@@ -547,7 +547,7 @@ Cells
 
 .. list-table::
    :header-rows: 1
-   :widths: 60 40
+   :widths: 40 30 30
 
    * - Unit
      - Estimate at 64 cores
