@@ -367,6 +367,11 @@ counted in ``LOAD_ERR``. The load of a cluster is the sum of its cores' loads.
 - A payload or completion takes the least-loaded core of its message's preferred
   cluster, unless that core's load is at or above ``THRESH.spill``; it then takes the
   least-loaded core of the least-loaded cluster.
+- With ``THRESH.spill`` at 0, spilling is off. Every payload and completion takes the
+  least-loaded core of its message's preferred cluster, whatever its load, and a core
+  that saturates at 63 counts in ``LOAD_ERR`` as at any other threshold. Release 1.2
+  brings this rule. In releases 1.1 and earlier a threshold of 0 spills every payload
+  and completion, because every load is at least 0.
 - Ties go to the lowest index.
 - A pick counts every earlier dispatch decision, including the one of the cycle before.
   Two headers on consecutive cycles after reset therefore go to core 0 and to core
@@ -431,7 +436,7 @@ effect.
    * - 0x008
      - ``THRESH``
      - RW
-     - [5:0] spill, reset 8; [12:8] age, reset 16
+     - [5:0] spill, reset 8 (0 turns spilling off); [12:8] age, reset 16
    * - 0x00C
      - ``SEED``
      - RW
@@ -560,6 +565,12 @@ Where requests meet
      - Refused with ``apb_pslverr``; the seed keeps its value.
    * - A completion event and a descriptor offered in the same cycle
      - The event enters first, unless the descriptor has waited ``THRESH.age`` cycles.
+   * - A ``THRESH`` write and a pick
+     - Each pick follows exactly one value of ``THRESH.spill``, the one in force in the
+       cycle before its dispatch is decided. The new value is
+       applied in the ``clk`` domain partway through the APB access, so a pick made between
+       the start of the access and ``apb_pready`` may follow either value, and every pick
+       after ``apb_pready`` follows the new one.
 
 Resets
 ------
