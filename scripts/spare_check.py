@@ -1,5 +1,5 @@
 # Spare cells of a database against their list and the spare settings; run by openroad -python.
-# Usage: openroad -python -exit scripts/spare_check.py DESIGN.odb|DESIGN.def SPARES.txt
+# Usage: openroad -python -exit scripts/spare_check.py DESIGN.odb|DESIGN.def SPARES.txt [USED.txt]
 import os
 import re
 import sys
@@ -75,6 +75,34 @@ def spare_list(path):
     return listed
 
 
+def used_list(path, listed):
+    """{instance: (cell, group, function)} from the used-spare list of a metal-only change."""
+    used = {}
+    if not os.path.exists(path):
+        fail(f"used-spare list {path} is missing")
+        return used
+    for number, line in enumerate(open(path), 1):
+        words = line.split()
+        if not words or words[0].startswith("#"):
+            continue
+        match = SPARE.match(words[0])
+        group = re.match(r'^g(\d{2,})$', words[2]) if len(words) == 4 else None
+        if not match or not group or group.group(1) != match.group(1):
+            fail(f"{path} line {number} is not 'spare_gNN_... cell gNN function': {line.strip()}")
+            continue
+        name, cell = words[0], words[1]
+        if name in used:
+            fail(f"{path} line {number} lists {name} again")
+        elif name not in listed:
+            fail(f"used spare {name} is not in the spare list")
+        elif listed[name][0] != cell:
+            fail(f"used spare {name} is a {cell} in the used list, the spare list has {listed[name][0]}")
+        used[name] = (cell, match.group(1), words[3])
+    if not used:
+        fail(f"{path} lists no used spares")
+    return used
+
+
 def groups(listed, cells):
     """Every group of the list holds the ties and the cells of spare_cells."""
     expected = sorted(list(TIES) + cells)
@@ -92,8 +120,8 @@ def groups(listed, cells):
     return held
 
 
-def instances(block, listed, def_input):
-    """Each listed spare where the list puts it, FIRM, of its cell, and dont_touch unless a flop."""
+def instances(block, listed, def_input, used):
+    """Each listed spare where the list puts it, FIRM, of its cell, and dont_touch unless a flop or used."""
     dbu = block.getDbUnitsPerMicron()
     for name, (cell, group, x, y) in sorted(listed.items()):
         inst = block.findInst(name)
@@ -107,7 +135,12 @@ def instances(block, listed, def_input):
             fail(f"spare {name} is at ({box.xMin() / dbu:.3f}, {box.yMin() / dbu:.3f}), the list has ({x:.3f}, {y:.3f})")
         if not def_input and inst.getPlacementStatus() != "FIRM":
             fail(f"spare {name} is {inst.getPlacementStatus()}, not FIRM")
-        if not def_input and cell != FLOP and not inst.isDoNotTouch():
+        if def_input:
+            continue
+        if name in used:
+            if inst.isDoNotTouch():
+                fail(f"used spare {name} ({cell}) is dont_touch")
+        elif cell != FLOP and not inst.isDoNotTouch():
             fail(f"spare {name} ({cell}) is not dont_touch")
     if def_input:
         fail("a DEF holds neither the FIRM status nor dont_touch, so neither was checked; give the .odb")
@@ -116,11 +149,11 @@ def instances(block, listed, def_input):
             fail(f"spare {inst.getName()} ({inst.getMaster().getName()}) is not in the list")
 
 
-def pins(block, listed):
-    """Spare outputs open, spare inputs on the group's spare_gNN_low, which the group's tie-low drives."""
+def pins(block, listed, used):
+    """Free spares' outputs open and inputs on the group's spare_gNN_low, which the group's tie-low drives."""
     for name, (cell, group, _, _) in sorted(listed.items()):
         inst = block.findInst(name)
-        if inst is None:
+        if inst is None or name in used:
             continue
         low = f"spare_g{group}_low"
         for iterm in inst.getITerms():
@@ -154,6 +187,38 @@ def pins(block, listed):
                 fail(f"net {low} reaches {inst.getName()}/{iterm.getMTerm().getName()}, which is no spare of group {group}")
 
 
+def has_load(net, driver):
+    return bool(net.getBTerms()) or any(iterm.isInputSignal() and iterm.getInst().getName() != driver
+                                        for iterm in net.getITerms())
+
+
+def used_pins(block, used):
+    """Each used spare with an input off spare_gNN_low, none open, and an output that drives a load."""
+    for name, (cell, group, _) in sorted(used.items()):
+        inst = block.findInst(name)
+        if inst is None:
+            continue
+        low = f"spare_g{group}_low"
+        inputs = moved = 0
+        for iterm in inst.getITerms():
+            if iterm.getSigType() in ("POWER", "GROUND"):
+                continue
+            pin = iterm.getMTerm().getName()
+            net = iterm.getNet()
+            if iterm.isOutputSignal():
+                if net is None:
+                    fail(f"used spare output {name}/{pin} is open")
+                elif not has_load(net, name):
+                    fail(f"used spare output {name}/{pin} drives net {net.getName()}, which has no load")
+            elif net is None:
+                fail(f"used spare input {name}/{pin} is on no net")
+            else:
+                inputs += 1
+                moved += net.getName() != low
+        if inputs and not moved:
+            fail(f"used spare {name} has every input on {low}")
+
+
 def row_points(block, halo_um):
     """Points of every row at about 1 um, leaving out those outside the core or in a macro grown by its halo."""
     dbu = block.getDbUnitsPerMicron()
@@ -182,53 +247,86 @@ def row_points(block, halo_um):
     return numpy.array(points, dtype=numpy.float64) / dbu
 
 
-def distances(block, listed, kinds, points, limit):
-    """Largest distance from a row point to the nearest spare of each kind, to the spare's centre."""
+def nearest_distance(points, centres):
+    spares = numpy.array(centres)
+    nearest = numpy.full(len(points), numpy.inf)
+    for start in range(0, len(spares), 64):
+        chunk = spares[start:start + 64]
+        gap = numpy.abs(points[:, None, 0] - chunk[None, :, 0]) + numpy.abs(points[:, None, 1] - chunk[None, :, 1])
+        nearest = numpy.minimum(nearest, gap.min(axis=1))
+    return nearest
+
+
+def distances(block, listed, kinds, points, limit, used):
+    """Largest distance from a row point to the nearest spare of each kind, to the spare's centre.
+
+    With a used-spare list the distance is also taken over the free spares alone, and the limit holds for both."""
     dbu = block.getDbUnitsPerMicron()
     for kind in kinds:
         centres = []
+        free = []
         for name, (cell, _, _, _) in listed.items():
             inst = block.findInst(name)
             if cell == kind and inst is not None and inst.getMaster().getName() == kind:
                 box = inst.getBBox()
                 centres.append(((box.xMin() + box.xMax()) / 2 / dbu, (box.yMin() + box.yMax()) / 2 / dbu))
+                if name not in used:
+                    free.append(centres[-1])
         if not centres:
             fail(f"kind {kind}: no spare in the design")
             print(f"kind {kind}: 0 spares")
             continue
         if not len(points):
             continue
-        spares = numpy.array(centres)
-        nearest = numpy.full(len(points), numpy.inf)
-        for start in range(0, len(spares), 64):
-            chunk = spares[start:start + 64]
-            gap = numpy.abs(points[:, None, 0] - chunk[None, :, 0]) + numpy.abs(points[:, None, 1] - chunk[None, :, 1])
-            nearest = numpy.minimum(nearest, gap.min(axis=1))
+        nearest = nearest_distance(points, centres)
         worst = int(nearest.argmax())
         x, y = points[worst]
-        print(f"kind {kind}: {len(centres)} spares, largest distance {nearest[worst]:.1f} um "
-              f"(limit {limit:.1f}) from the row point at ({x:.1f}, {y:.1f})")
+        if not used:
+            print(f"kind {kind}: {len(centres)} spares, largest distance {nearest[worst]:.1f} um "
+                  f"(limit {limit:.1f}) from the row point at ({x:.1f}, {y:.1f})")
         if nearest[worst] > limit:
             fail(f"kind {kind}: the row point at ({x:.1f}, {y:.1f}) is {nearest[worst]:.1f} um from the nearest spare, "
                  f"over {limit:.1f} um")
+        if not used:
+            continue
+        if not free:
+            fail(f"kind {kind}: every spare is used")
+            print(f"kind {kind}: {len(centres)} spares, none free")
+            continue
+        largest = nearest[worst]
+        nearest = nearest_distance(points, free)
+        worst = int(nearest.argmax())
+        x, y = points[worst]
+        print(f"kind {kind}: {len(free)} of {len(centres)} spares free, largest distance {nearest[worst]:.1f} um "
+              f"to a free spare ({largest:.1f} um to any, limit {limit:.1f}) from the row point at ({x:.1f}, {y:.1f})")
+        if nearest[worst] > limit >= largest:
+            fail(f"kind {kind}: the used spares leave a row point over the distance limit from a free spare")
 
 
 def main():
-    if len(sys.argv) != 3:
-        print("usage: openroad -python -exit scripts/spare_check.py DESIGN.odb|DESIGN.def SPARES.txt")
+    if len(sys.argv) not in (3, 4):
+        print("usage: openroad -python -exit scripts/spare_check.py DESIGN.odb|DESIGN.def SPARES.txt [USED.txt]")
         sys.exit(2)
     found = settings()
     listed = spare_list(sys.argv[2])
+    used = used_list(sys.argv[3], listed) if len(sys.argv) == 4 else {}
     block = load(sys.argv[1])
     if found and listed:
         cells, limit, halo = found
         kinds = sorted(set(cells)) + list(TIES)
         held = groups(listed, cells)
-        instances(block, listed, sys.argv[1].endswith(".def"))
-        pins(block, listed)
+        instances(block, listed, sys.argv[1].endswith(".def"), used)
+        pins(block, listed, used)
+        used_pins(block, used)
         points = row_points(block, halo)
         print(f"spares: {len(listed)} listed in {len(held)} groups, {len(points)} row points measured")
-        distances(block, listed, kinds, points, limit)
+        if len(sys.argv) == 4:
+            by_group = {}
+            for _, group, _ in used.values():
+                by_group[group] = by_group.get(group, 0) + 1
+            print(f"spares used: {len(used)}, by group: "
+                  + (", ".join(f"g{group} {count}" for group, count in sorted(by_group.items())) or "none"))
+        distances(block, listed, kinds, points, limit, used)
     print(f"spare check: {'FAIL, ' + str(len(failures)) + ' findings' if failures else 'pass'}")
     sys.exit(1 if failures else 0)
 

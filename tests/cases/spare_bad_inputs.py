@@ -1,8 +1,9 @@
 # Bad inputs for scripts/spare_check.py and the spare-flop rule of scripts/floorplan_check.py, made from a
 # good spare database, its spare list and chain list; run by openroad -python.
 # Usage: openroad -python -exit tests/cases/spare_bad_inputs.py DESIGN.odb SPARES.txt CHAINS.txt FOLDER
-# Each line of FOLDER/cases.txt names the check that must reject a case, its database and list, and
-# the finding that the check must print.
+# Each line of FOLDER/cases.txt names the check that must reject a case, its database and list, the
+# finding that the check must print and, for the used-spare cases, the used-spare list as a fifth field.
+# FOLDER/spares_used.odb with FOLDER/spares_used.txt is the good copy with three spares in use.
 import os
 import sys
 
@@ -107,6 +108,130 @@ chains_bad = os.path.join(folder, "chains_with_spare.txt")
 with open(chains_bad, "w") as out:
     out.write(open(chains_path).read().rstrip("\n") + "\n" + flop + "\n")
 cases.append(("floorplan", design_path, chains_bad, f"spare flop {flop} is in a scan chain"))
+
+
+# Used spares, rewired as a metal-only change leaves them
+def centre(inst):
+    box = inst.getBBox()
+    return (box.xMin() + box.xMax()) / 2, (box.yMin() + box.yMax()) / 2
+
+
+def registers_near(block, point, count, taken):
+    """The count functional registers nearest to point, leaving out those in taken."""
+    registers = [inst for inst in block.getInsts()
+                 if inst.getMaster().getName().startswith("SDFH") and not inst.getName().startswith("spare_")
+                 and inst.getName() not in taken and inst.findITerm("D").getNet() is not None]
+    registers.sort(key=lambda inst: abs(centre(inst)[0] - point[0]) + abs(centre(inst)[1] - point[1]))
+    taken.update(inst.getName() for inst in registers[:count])
+    return registers[:count]
+
+
+def attach(block, name, pin, net):
+    inst = block.findInst(name)
+    inst.setDoNotTouch(False)
+    iterm = inst.findITerm(pin)
+    iterm.disconnect()
+    iterm.connect(net)
+
+
+def new_net(block, name):
+    return block.findNet(name) or odb.dbNet_create(block, name)
+
+
+# D of the register nearest to the middle group becomes its D and a neighbour's D, through the
+# group's AND2, a NOR2 used as an inverter with B left on the tie net, and an INV
+and2, and2_cell = spare("AND2")
+nor2, nor2_cell = spare("NOR2")
+inv, inv_cell = spare("INV")
+used_good = [(and2, and2_cell, group, "case_gate"), (nor2, nor2_cell, group, "case_gate"),
+             (inv, inv_cell, group, "case_gate")]
+
+
+def use_spares(block):
+    point = centre(block.findInst(and2))
+    register, neighbour = registers_near(block, point, 2, set())
+    data = register.findITerm("D").getNet()
+    gated = new_net(block, "spare_case_and")
+    inverted = new_net(block, "spare_case_nor")
+    output = new_net(block, "spare_case_d")
+    attach(block, and2, "A", data)
+    attach(block, and2, "B", neighbour.findITerm("D").getNet())
+    attach(block, and2, "Y", gated)
+    attach(block, nor2, "A", gated)
+    attach(block, nor2, "Y", inverted)
+    attach(block, inv, "A", inverted)
+    attach(block, inv, "Y", output)
+    register.findITerm("D").disconnect()
+    register.findITerm("D").connect(output)
+
+
+def used_list(name, entries, extra=""):
+    path = os.path.join(folder, name + ".txt")
+    with open(path, "w") as out:
+        out.write("# instance cell group function\n")
+        for fields in entries:
+            out.write(" ".join(fields) + "\n")
+        out.write(extra)
+    return path
+
+
+def used_dont_touch(block):
+    use_spares(block)
+    block.findInst(and2).setDoNotTouch(True)
+
+
+# The extra entry is cleared of dont_touch, so that only its wiring is wrong
+or2, or2_cell = spare("OR2")
+
+
+def used_tied(block):
+    use_spares(block)
+    block.findInst(or2).setDoNotTouch(False)
+
+
+# Every XNOR2 spare in the west half of the core drives a nearby register's D, which leaves the
+# west's row points far from a free XNOR2 while all the XNOR2 spares together still meet the limit
+xnor2_cell = spare("XNOR2")[1]
+xnor2_used = []
+
+
+def use_west_xnor2(block):
+    core = block.getCoreArea()
+    middle = (core.xMin() + core.xMax()) / 2
+    taken = set()
+    for name, cell, tag in listed:
+        inst = block.findInst(name)
+        if cell != xnor2_cell or centre(inst)[0] >= middle:
+            continue
+        register = registers_near(block, centre(inst), 1, taken)[0]
+        output = new_net(block, "spare_case_" + name)
+        attach(block, name, "A", register.findITerm("D").getNet())
+        attach(block, name, "Y", output)
+        register.findITerm("D").disconnect()
+        register.findITerm("D").connect(output)
+        xnor2_used.append((name, cell, tag, "case_invert"))
+
+
+case("spares_used", use_spares)
+good_list = used_list("spares_used", used_good)
+case("used_dont_touch", used_dont_touch)
+case("used_tied", used_tied)
+case("used_distance", use_west_xnor2)
+unparsed = f"{and2} {and2_cell} {group}"
+group_number = group.lstrip("g")
+unparsed_list = used_list("used_unparsed", used_good, unparsed + "\n")
+cases += [("spare", database("used_dont_touch"), spares_path, f"used spare {and2} ({and2_cell}) is dont_touch",
+           good_list),
+          ("spare", database("used_tied"), spares_path, f"used spare {or2} has every input on spare_g{group_number}_low",
+           used_list("used_tied", used_good + [(or2, or2_cell, group, "case_spare")])),
+          ("spare", database("spares_used"), spares_path, f"spare output {inv}/Y drives net spare_case_d",
+           used_list("used_unlisted", used_good[:2])),
+          ("spare", database("spares_used"), spares_path,
+           f"{unparsed_list} line {len(used_good) + 2} is not 'spare_gNN_... cell gNN function': {unparsed}",
+           unparsed_list),
+          ("spare", database("used_distance"), spares_path,
+           f"kind {xnor2_cell}: the used spares leave a row point over the distance limit from a free spare",
+           used_list("used_distance", xnor2_used))]
 
 with open(os.path.join(folder, "cases.txt"), "w") as out:
     for fields in cases:
