@@ -7,6 +7,7 @@ export THREADS
 CONFIG := signoff/baltoro_phs.toml
 
 -include flow/flow.mk
+-include eco/spill_off/eco.mk
 
 .PHONY: help test ci model bench mutants xcheck scan-sim signoff
 

@@ -24,6 +24,33 @@ step() {
     fi
 }
 
+# A step that runs in the background beside the next ones; its result is taken by collect
+declare -A started
+launch() {
+    local name=$1
+    shift
+    echo "== $name (in the background): $*"
+    started[$name]=$SECONDS
+    ( "$@" >build/ci/$name.log 2>&1; echo $? >build/ci/$name.status ) &
+}
+
+collect() {
+    local name=$1
+    local log=build/ci/$name.log
+    while [ ! -s build/ci/$name.status ]; do
+        wait -n 2>/dev/null || sleep 5
+    done
+    if [ "$(cat build/ci/$name.status)" = 0 ]; then
+        passed=$((passed + 1))
+        echo "== $name: pass ($((SECONDS - started[$name])) s from its start)"
+    else
+        failed=$((failed + 1))
+        failures+=("$name")
+        echo "== $name: FAIL ($((SECONDS - started[$name])) s from its start), last lines of $log:"
+        tail -n 25 "$log" | sed 's/^/   | /'
+    fi
+}
+
 # Clock-net audit on an INVx2 dummy load, which it must reject for that load alone
 audit_clock_load() {
     local output status
@@ -35,16 +62,17 @@ audit_clock_load() {
 }
 
 # Spare check and the spare-flop rule of the floorplan check on bad copies of the spare database;
-# each case must fail with the finding that its generator names
+# each case must fail with the finding that its generator names, and the good copy with spares in
+# use must pass
 spare_bad_cases() {
     local folder=build/ci/spare_cases
     local checks=0 result=0
     openroad -no_init -threads 4 -exit -python tests/cases/spare_bad_inputs.py build/flow/3_4_spares.odb \
         build/flow/spares.txt build/flow/scan_chains.txt $folder || return 1
-    while IFS=$'\t' read -r check database list finding; do
+    while IFS=$'\t' read -r check database list finding used; do
         checks=$((checks + 1))
         local log=$folder/${checks}_$check.log
-        if openroad -no_init -threads 4 -exit -python scripts/${check}_check.py "$database" "$list" >"$log" 2>&1; then
+        if openroad -no_init -threads 4 -exit -python scripts/${check}_check.py "$database" "$list" ${used:+"$used"} >"$log" 2>&1; then
             echo "FAIL  $check check passed $database with $list"
             result=1
         elif grep -qxF "FAIL: $finding" "$log"; then
@@ -55,15 +83,27 @@ spare_bad_cases() {
             result=1
         fi
     done <$folder/cases.txt
-    [ $checks -eq 6 ] || { echo "spare cases: $checks of 6 ran"; return 1; }
+    [ $checks -eq 11 ] || { echo "spare cases: $checks of 11 ran"; return 1; }
+    if openroad -no_init -threads 4 -exit -python scripts/spare_check.py $folder/spares_used.odb \
+        build/flow/spares.txt $folder/spares_used.txt >$folder/good_used.log 2>&1; then
+        echo "pass  spare check passed the good copy with three spares in use"
+    else
+        echo "FAIL  spare check failed the good copy with three spares in use, see $folder/good_used.log"
+        result=1
+    fi
     return $result
 }
 
-# Sign-off of the sources: lock, design.json, every bench run, coverage, mutants
-step function signoff run signoff/baltoro_phs.toml --only lock,design,bench,coverage,mutants --out build/ci/function
+# Sign-off of the sources of release 1.1 and of the spill-off change on its patched copy: lock,
+# design.json, every bench run, coverage, mutants; both run beside the flow
+rm -f build/ci/*.status
+launch function signoff run signoff/baltoro_phs.toml --only lock,design,bench,coverage,mutants --out build/ci/function
+launch eco_function bash -c "make eco-source && signoff run signoff/baltoro_phs_spill_off.toml --only lock,design,bench,coverage,mutants --out build/ci/eco_function"
 
 # Flow through placement, the early sign-off on the placed database, and the own checks
 step flow make ci-flow
+collect function
+collect eco_function
 
 # Bad inputs of the own checks that are generated or need more than an exit status
 step audit_bad_case audit_clock_load

@@ -1,0 +1,307 @@
+# THRESH.spill = 0 turns spilling off: the Select A spill flags gated with |THRESH.spill on spare cells
+# of release 1.1's routed database, with no cell added, removed, moved or resized
+set flow_corners {ss}
+source flow/corners.tcl
+set eco_dir build/eco/spill_off
+read_db build/flow/6_final.odb
+read_spef -corner ss build/flow/6_final.spef
+set ::clock_tree_built 1
+read_sdc sdc/baltoro_phs_func.sdc
+
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+
+proc centre {inst} {
+    set box [$inst getBBox]
+    return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+}
+
+proc distance {a b} {
+    return [expr {abs([lindex $a 0] - [lindex $b 0]) + abs([lindex $a 1] - [lindex $b 1])}]
+}
+
+proc um {value} {
+    return [format %.1f [expr {$value / double($::dbu)}]]
+}
+
+# Registers of the change, by their RTL names
+set gated {}
+set threshold {}
+foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[regexp {^u_core_select\.stage_a_spill_(plain|after_hit)\\\[(\d)\\\]} $name -> kind bit]} {
+        dict set gated "${kind}_$bit" $inst
+    } elseif {[regexp {^spill\\\[(\d)\\\]} $name -> bit]} {
+        dict set threshold $bit $inst
+    }
+}
+if {[dict size $gated] != 16 || [dict size $threshold] != 6} {
+    error "change: found [dict size $gated] spill flag registers and [dict size $threshold] threshold registers, expected 16 and 6"
+}
+
+# Spare groups and their free cells
+foreach inst [$block getInsts] {
+    if {[regexp {^spare_g(\d+)_([a-z0-9]+)_(\d+)$} [$inst getName] -> group base index]} {
+        dict set spares $group "${base}_$index" $inst
+    }
+}
+proc group_centre {group} {
+    set x 0
+    set y 0
+    set cells [dict values [dict get $::spares $group]]
+    foreach inst $cells {
+        lassign [centre $inst] cx cy
+        incr x $cx
+        incr y $cy
+    }
+    return [list [expr {$x / [llength $cells]}] [expr {$y / [llength $cells]}]]
+}
+
+proc spare {group cell} {
+    return [dict get $::spares $group $cell]
+}
+
+# Connections are collected first and made in one pass, so that the report lists every pin
+set used {}
+set nets_changed {}
+proc net_named {name} {
+    set net [$::block findNet $name]
+    if {$net eq "NULL"} {
+        set net [odb::dbNet_create $::block $name]
+    }
+    return $net
+}
+
+proc attach {inst pin net function} {
+    $inst setDoNotTouch 0
+    set iterm [$inst findITerm $pin]
+    set old [$iterm getNet]
+    if {$old ne "NULL"} {
+        dict set ::nets_changed [$old getName] 1
+        $iterm disconnect
+    }
+    $iterm connect $net
+    dict set ::nets_changed [$net getName] 1
+    dict set ::used [$inst getName] $function
+}
+
+# AND gates at the D inputs of the sixteen flag registers. Only a group's second NAND2, OAI21,
+# NOR2 and INV serve here and in the enable, so that every group keeps one spare of each kind
+# and the spare distance bound still holds for later changes. A gate is a NAND2 and INV pair,
+# or an OAI21 with both A inputs on the enable and a NOR2 as the inverter.
+dict for {group cells} $spares {
+    dict set free $group {nand2_inv_2 oai21_nor2_2}
+}
+set enable [net_named u_core_select.spill_enable]
+
+# Each flag register gets the free gate with the shortest detour from the flag's driver through the
+# gate to the register, shortest detours first. The flags' setup slack at SS, read here on 1.1's
+# extraction, is over 300 ps, so the detour and the two gate delays decide nothing in timing.
+proc flag_driver {flop} {
+    foreach iterm [[[$flop findITerm D] getNet] getITerms] {
+        if {[$iterm isOutputSignal]} {
+            return [$iterm getInst]
+        }
+    }
+    error "change: the D net of [$flop getName] has no driver"
+}
+
+dict for {key flop} $gated {
+    dict set driver_at $key [centre [flag_driver $flop]]
+    dict set flop_at $key [centre $flop]
+    dict set slack $key [get_property [sta::find_pin "[$flop getName]/D"] slack_max]
+}
+proc detour {key group} {
+    set here [group_centre $group]
+    return [expr {[distance [dict get $::driver_at $key] $here] + [distance $here [dict get $::flop_at $key]]}]
+}
+
+# Shortest detours first, then moves and swaps while they shorten the longest of the pair
+set pairs {}
+foreach key [dict keys $gated] {
+    foreach group [dict keys $spares] {
+        lappend pairs [list $key $group [detour $key $group]]
+    }
+}
+set taken {}
+foreach group [dict keys $spares] {
+    dict set taken $group 0
+}
+set home {}
+foreach pair [lsort -integer -index 2 $pairs] {
+    lassign $pair key group
+    if {[dict exists $home $key] || [dict get $taken $group] == 2} continue
+    dict set home $key $group
+    dict incr taken $group
+}
+set improved 1
+while {$improved} {
+    set improved 0
+    foreach key [lsort [dict keys $home]] {
+        set now [dict get $home $key]
+        foreach group [lsort [dict keys $spares]] {
+            if {[dict get $taken $group] < 2 && [detour $key $group] < [detour $key $now]} {
+                dict incr taken $now -1
+                dict incr taken $group
+                dict set home $key $group
+                set now $group
+                set improved 1
+            }
+        }
+        foreach other [lsort [dict keys $home]] {
+            set there [dict get $home $other]
+            if {$there eq $now} continue
+            set before [expr {max([detour $key $now], [detour $other $there])}]
+            set after [expr {max([detour $key $there], [detour $other $now])}]
+            if {$after < $before} {
+                dict set home $key $there
+                dict set home $other $now
+                set now $there
+                set improved 1
+            }
+        }
+    }
+}
+
+set report [open $eco_dir/gate_points.txt w]
+puts $report "# register slack_before_ps group gate detour_um, written by eco/spill_off/change.tcl"
+set placed {}
+foreach key [lsort [dict keys $home]] {
+    set best [dict get $home $key]
+    set detour [detour $key $best]
+    dict set placed $key $best
+    set flop [dict get $gated $key]
+    set slot [lindex [dict get $free $best] 0]
+    dict set free $best [lrange [dict get $free $best] 1 end]
+
+    set d_pin [$flop findITerm D]
+    set flag [$d_pin getNet]
+    set gated_net [net_named "spill_off_d_$key"]
+    set label "gate_stage_a_spill_$key"
+    set nand_net [net_named "spill_off_n_$key"]
+    if {$slot eq "nand2_inv_2"} {
+        set cell [spare $best nand2_2]
+        attach $cell A $flag $label
+        attach $cell B $enable $label
+        attach $cell Y $nand_net $label
+        set cell [spare $best inv_2]
+        attach $cell A $nand_net $label
+        attach $cell Y $gated_net $label
+    } else {
+        set cell [spare $best oai21_2]
+        attach $cell A1 $enable $label
+        attach $cell A2 $enable $label
+        attach $cell B $flag $label
+        attach $cell Y $nand_net $label
+        set cell [spare $best nor2_2]
+        attach $cell A $nand_net $label
+        attach $cell B $nand_net $label
+        attach $cell Y $gated_net $label
+    }
+    attach $flop D $gated_net gated_register
+    puts $report [format "stage_a_spill_%s %.1f g%s %s %s" $key [dict get $slack $key] $best $slot [um $detour]]
+}
+close $report
+
+# The enable is a NAND of the six threshold QN nets, on the second NAND2, OAI21, NOR2 and INV of
+# the two free groups nearest to the threshold registers: NAND2 and OAI21 (both A inputs on one
+# net) for pairs of bits, NOR2 and INV to join them, an OAI21 for the enable, then a NOR2 and an
+# INV to drive its sixteen loads
+set sum_x 0
+set sum_y 0
+dict for {bit inst} $threshold {
+    lassign [centre $inst] x y
+    incr sum_x $x
+    incr sum_y $y
+}
+set threshold_centre [list [expr {$sum_x / 6}] [expr {$sum_y / 6}]]
+set enable_groups {}
+foreach group [lsort -command {apply {{a b} {
+    expr {[distance [group_centre $a] $::threshold_centre] - [distance [group_centre $b] $::threshold_centre]}
+}}} [dict keys $spares]] {
+    if {[llength [dict get $free $group]] == 2 && [llength $enable_groups] < 2} {
+        lappend enable_groups $group
+    }
+}
+lassign $enable_groups first second
+
+proc threshold_net {bit} {
+    return [[[dict get $::threshold $bit] findITerm QN] getNet]
+}
+
+set any_01 [net_named spill_off_any_01]
+set any_23 [net_named spill_off_any_23]
+set any_45 [net_named spill_off_any_45]
+set none_0123 [net_named spill_off_none_0123]
+set none_45 [net_named spill_off_none_45]
+set enable_local [net_named spill_off_enable_local]
+set enable_n [net_named spill_off_enable_n]
+
+set cell [spare $first nand2_2]
+attach $cell A [threshold_net 0] enable_bits_01
+attach $cell B [threshold_net 1] enable_bits_01
+attach $cell Y $any_01 enable_bits_01
+set cell [spare $first oai21_2]
+attach $cell A1 [threshold_net 2] enable_bits_23
+attach $cell A2 [threshold_net 2] enable_bits_23
+attach $cell B [threshold_net 3] enable_bits_23
+attach $cell Y $any_23 enable_bits_23
+set cell [spare $first nor2_2]
+attach $cell A $any_01 enable_bits_0123
+attach $cell B $any_23 enable_bits_0123
+attach $cell Y $none_0123 enable_bits_0123
+set cell [spare $second nand2_2]
+attach $cell A [threshold_net 4] enable_bits_45
+attach $cell B [threshold_net 5] enable_bits_45
+attach $cell Y $any_45 enable_bits_45
+set cell [spare $second inv_2]
+attach $cell A $any_45 enable_bits_45_inverted
+attach $cell Y $none_45 enable_bits_45_inverted
+set cell [spare $second oai21_2]
+attach $cell A1 $none_0123 enable
+attach $cell A2 $none_0123 enable
+attach $cell B $none_45 enable
+attach $cell Y $enable_local enable
+set cell [spare $second nor2_2]
+attach $cell A $enable_local enable_driver
+attach $cell B $enable_local enable_driver
+attach $cell Y $enable_n enable_driver
+set cell [spare $first inv_2]
+attach $cell A $enable_n enable_driver
+attach $cell Y $enable enable_driver
+
+
+# Used spares with what each now does
+set used_count 0
+set used_file [open $eco_dir/spares_used.txt w]
+puts $used_file "# instance cell group function, written by eco/spill_off/change.tcl"
+foreach name [lsort [dict keys $used]] {
+    if {[regexp {^spare_g(\d+)_} $name -> group]} {
+        set cell [[[$block findInst $name] getMaster] getName]
+        puts $used_file "$name $cell g$group [dict get $used $name]"
+        incr used_count
+    }
+}
+close $used_file
+
+# Old wiring of every net whose pins changed is removed, and the held-net router lays it again
+set net_file [open $eco_dir/changed_nets.txt w]
+puts $net_file "# nets whose pins changed, to be routed on M2 to M4; written by eco/spill_off/change.tcl"
+foreach name [lsort [dict keys $nets_changed]] {
+    set net [$block findNet $name]
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+        odb::dbWire_destroy $wire
+    }
+    puts $net_file $name
+}
+close $net_file
+
+if {[dict size $placed] != 16} {
+    error "change: [dict size $placed] of 16 flag registers found a free gate"
+}
+puts "change: enable in spare groups g$first and g$second, [dict size $placed] gated registers, $used_count spare cells used, [dict size $nets_changed] nets to route"
+
+write_db $eco_dir/1_change.odb
+write_def $eco_dir/1_change.def
+write_verilog $eco_dir/1_change.v
