@@ -300,3 +300,23 @@ What the models leave out
   not modelled, and an RTL engine that has them must still meet rules 2 to 4 for each. The
   message model is atomic per event and does not see the pipeline.
 - One ``rst_n`` pulse per run and no ``apb_rst_n``.
+
+Core picks in the bench's reference model
+-----------------------------------------
+
+The core selector and the registers are outside these models. The testbench's reference
+model (``tb/phs_model.sv`` after the release 1.2 patch in ``eco/spill_off``) checks every
+core pick instead, against the loads that it keeps
+from the dispatches and the done events. A payload or completion follows ``THRESH.spill``
+as it stood in the cycle before its dispatch was decided, and a value of 0 keeps it in its
+message's preferred cluster at any load.
+
+A ``THRESH`` write reaches the ``clk`` domain partway through its APB access, at a cycle
+that the ports do not show. The model therefore keeps each write as a window that opens when
+the access starts and closes at ``apb_pready``. A pick whose descriptor was accepted before
+the window closed, and which was first offered on ``dsp_valid`` after it opened, may follow
+either value. Every other pick is checked exactly against the one value in force, and
+``CTRL.enable`` is treated the same way. A model that took the new value only at
+``apb_pready`` would fail a correct design, because picks made between the write and the end
+of the access already follow the new value. The ``spill_write`` case of the bench makes such
+picks in both directions, from 0 to 5 and from 5 to 0.

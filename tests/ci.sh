@@ -97,13 +97,18 @@ spare_bad_cases() {
 # Sign-off of the sources of release 1.1 and of the spill-off change on its patched copy: lock,
 # design.json, every bench run, coverage, mutants; both run beside the flow
 rm -f build/ci/*.status
+step eco_source make eco-source
 launch function signoff run signoff/baltoro_phs.toml --only lock,design,bench,coverage,mutants --out build/ci/function
-launch eco_function bash -c "make eco-source && signoff run signoff/baltoro_phs_spill_off.toml --only lock,design,bench,coverage,mutants --out build/ci/eco_function"
+launch eco_function signoff run signoff/baltoro_phs_spill_off.toml --only lock,design,bench,coverage,mutants --out build/ci/eco_function
+
+# Mutants of the changed RTL lines against the patched bench, which signoff's draw may miss
+launch eco_mutants bash eco/spill_off/mutants.sh --jobs 2
 
 # Flow through placement, the early sign-off on the placed database, and the own checks
 step flow make ci-flow
 collect function
 collect eco_function
+collect eco_mutants
 
 # Bad inputs of the own checks that are generated or need more than an exit status
 step audit_bad_case audit_clock_load
