@@ -11,7 +11,7 @@ ECO_FLOW := $(ECO)/flow
 ECO_ROOT := $(ECO)/root
 ECO_SYNTH_ROOT := $(ECO)/synth_root
 
-.PHONY: eco-source eco-synth eco-change eco-route eco-final eco-gds eco-handoff eco-final-timing eco-checks eco-pictures eco-flow
+.PHONY: eco-source eco-synth eco-change eco-route eco-final eco-gds eco-handoff eco-final-timing eco-checks eco-pictures eco-flow signoff-spill-off
 
 # Release 1.1's RTL and testbench, copied and patched
 eco-source: $(ECO_SRC)/patched.txt
@@ -25,6 +25,8 @@ $(ECO_SRC)/patched.txt: $(call inputs,eco/spill_off/spill_off.patch $(wildcard r
 $(ECO)/links.txt: eco/spill_off/eco.mk
 	mkdir -p $(ECO_FLOW) $(ECO)/handoff $(ECO_ROOT)/build $(ECO_SYNTH_ROOT)/build $(ECO)/synth
 	for item in flow sdc scripts models tests; do ln -sfn $(CURDIR)/$$item $(ECO_ROOT)/$$item; done
+	ln -sfn $(CURDIR)/eco/spill_off/design.json $(ECO_ROOT)/design.json
+	ln -sfn $(CURDIR)/build/eco $(ECO_ROOT)/build/eco
 	ln -sfn $(CURDIR)/flow $(ECO_SYNTH_ROOT)/flow
 	ln -sfn $(CURDIR)/$(ECO_FLOW) $(ECO_ROOT)/build/flow
 	ln -sfn $(CURDIR)/$(ECO)/handoff $(ECO_ROOT)/build/handoff
@@ -43,6 +45,10 @@ $(ECO)/synth/1_synth.v: $(ECO)/links.txt $(ECO_SRC)/patched.txt $(call inputs,$(
 		SYNTH_HIERARCHY=0 yosys -c flow/synth.tcl))
 	python3 scripts/cell_audit.py $@
 
+# The final script of release 1.1 writes these beside its database
+$(FLOW)/6_final.spef $(FLOW)/6_final.def: $(FLOW)/6_final.odb
+	@test -f $@
+
 # Spare cells rewired on the routed database of release 1.1, and their nets routed on M2 to M4
 # with every other net held
 eco-change: $(ECO)/1_change.odb
@@ -50,6 +56,15 @@ $(ECO)/1_change.odb: $(call inputs,$(FLOW)/6_final.odb $(FLOW)/6_final.spef eco/
 	@mkdir -p $(ECO)
 	$(call stage,9_2_eco_change,$(OPENROAD_RUN) eco/spill_off/change.tcl)
 	@grep -E "^change:" $(FLOW_LOG)/9_2_eco_change.log
+
+eco-route: $(ECO_FLOW)/5_4_fill.odb
+$(ECO)/route_wiring.json: $(call inputs,$(ECO)/1_change.odb eco/spill_off/route.tcl)
+	$(call stage,9_3_eco_route,openroad -no_init -threads 4 -exit eco/spill_off/route.tcl)
+	@grep -E "^route:" $(FLOW_LOG)/9_3_eco_route.log
+
+$(ECO_FLOW)/5_4_fill.odb: $(ECO)/links.txt $(call inputs,$(ECO)/route_wiring.json eco/spill_off/splice.py)
+	$(call stage,9_4_eco_splice,openroad -no_init -threads 4 -exit -python eco/spill_off/splice.py)
+	@grep -E "^splice:" $(FLOW_LOG)/9_4_eco_splice.log
 
 # Final database, DEF, netlist, extraction and timing by the flow's own final script, then the GDS
 eco-final: $(ECO_FLOW)/6_final.odb
@@ -61,4 +76,62 @@ eco-gds: $(ECO_FLOW)/6_final.gds
 $(ECO_FLOW)/6_final.gds: $(call inputs,$(ECO_FLOW)/6_final.odb flow/gds.py)
 	$(call stage,9_6_eco_gds,(cd $(ECO_ROOT) && klayout -zz -rd in_def=build/flow/6_final.def -rd out_gds=build/flow/6_final.gds -r flow/gds.py))
 
+# Hand-off views of the changed database by the flow's own script; the spare list marks the used spares
+ECO_HANDOFF_INPUTS := $(ECO_FLOW)/6_final.odb $(ECO_FLOW)/6_final.gds $(ECO)/spares_used.txt flow/handoff.tcl eco/spill_off/spare_list.py \
+	sdc/baltoro_phs_func.sdc sdc/baltoro_phs_shift.sdc
+eco-handoff: $(ECO)/handoff/baltoro_phs_pin_order.txt
+$(ECO)/handoff/baltoro_phs_pin_order.txt: $(ECO)/links.txt $(call inputs,$(ECO_HANDOFF_INPUTS)) $(call settings,handoff)
+	for view in ss tt ff func shift abstract; do \
+		(cd $(ECO_ROOT) && HANDOFF_VIEW=$$view $(OPENROAD_RUN) flow/handoff.tcl) > $(FLOW_LOG)/9_7_eco_handoff_$$view.log 2>&1 \
+			|| { tail -20 $(FLOW_LOG)/9_7_eco_handoff_$$view.log; exit 1; }; \
+	done
+	python3 eco/spill_off/spare_list.py $(ECO)/handoff/baltoro_phs_spares.txt $(ECO)/spares_used.txt $(ECO)/handoff/spares_marked.txt
+	mv $(ECO)/handoff/spares_marked.txt $(ECO)/handoff/baltoro_phs_spares.txt
+	cp $(ECO)/spares_used.txt $(ECO)/changed_nets.txt $(ECO)/handoff/
+	@ls $(ECO)/handoff
+
+# The changed database timed in each mode as the flow times 1.1's, and the changed area drawn
+eco-final-timing: $(ECO_FLOW)/reports/final_timing.done
+$(ECO_FLOW)/reports/final_timing.done: $(ECO)/links.txt $(call inputs,$(ECO_FLOW)/6_final.odb flow/final_timing.tcl sdc/baltoro_phs_shift.sdc $(ROUTED_COMMON))
+	$(call stage,9_8_eco_timing_func,(cd $(ECO_ROOT) && FLOW_MODE=func $(OPENROAD_RUN) flow/final_timing.tcl))
+	$(call stage,9_8_eco_timing_shift,(cd $(ECO_ROOT) && FLOW_MODE=shift $(OPENROAD_RUN) flow/final_timing.tcl))
+	@grep -h "^timing:" $(FLOW_LOG)/9_8_eco_timing_func.log $(FLOW_LOG)/9_8_eco_timing_shift.log
+	@touch $@
+
+eco-pictures: $(ECO_FLOW)/reports/changed_area.png
+$(ECO_FLOW)/reports/changed_area.png: $(call inputs,$(ECO_FLOW)/6_final.odb eco/spill_off/picture_data.py eco/spill_off/picture.py)
+	@mkdir -p $(ECO_FLOW)/reports
+	$(call stage,9_9_eco_picture_data,$(OPENROAD_RUN) -python eco/spill_off/picture_data.py $(ECO_FLOW)/6_final.odb \
+		$(ECO)/spares_used.txt $(ECO)/changed_nets.txt $(ECO_FLOW)/reports/changed_area.json)
+	$(call stage,9_9_eco_picture,klayout -zz -rd in_data=$(ECO_FLOW)/reports/changed_area.json \
+		-rd title="baltoro_phs release 1.2 change at $(PICTURE_COMMIT)" -rd out_png=$@ -r eco/spill_off/picture.py)
+
+# Own checks on the changed database: audit of every netlist, SLVT share, floorplan and scan rules,
+# spares with the used ones taken out, the start DEF's checksum
+eco-checks: $(ECO_FLOW)/6_final.odb
+	set -o pipefail; python3 scripts/cell_audit.py $(ECO)/synth/1_synth.v $(ECO)/1_change.v $(ECO_FLOW)/6_final.v \
+		| tee $(ECO_FLOW)/reports/cell_audit.txt
+	python3 scripts/slvt_share.py $(ECO_FLOW)/6_final.v
+	$(OPENROAD_RUN) -python scripts/floorplan_check.py $(ECO_FLOW)/6_final.odb $(FLOW)/scan_chains.txt
+	set -o pipefail; $(OPENROAD_RUN) -python scripts/spare_check.py $(ECO_FLOW)/6_final.odb $(FLOW)/spares.txt $(ECO)/spares_used.txt \
+		| tee $(ECO_FLOW)/reports/spare_check.txt
+	sha256sum $(FLOW)/6_final.def | tee $(ECO_FLOW)/reports/start_def.sha256
+
 eco-flow: eco-synth eco-gds
+
+# The change's hand-off, sign-off and own scripts, on release 1.1's routed database
+signoff-spill-off:
+	@status=0; \
+	$(MAKE) eco-flow || exit 1; \
+	$(MAKE) eco-handoff || status=1; \
+	signoff run $(ECO_CONFIG) -j $(FLOW_THREADS) --out $(ECO)/signoff_full || status=1; \
+	$(MAKE) eco-checks || status=1; \
+	$(MAKE) eco-final-timing || status=1; \
+	$(MAKE) eco-pictures || status=1; \
+	mkdir -p $(ECO)/handoff/reports; \
+	cp $(ECO)/signoff_full/report.json $(ECO)/handoff/reports/signoff_report.json || status=1; \
+	cp $(ECO_FLOW)/reports/cell_audit.txt $(ECO)/handoff/reports/cell_audit.txt || status=1; \
+	(cd $(ECO_ROOT) && bash tests/xcheck/run.sh $(CURDIR)/$(ECO)/synth/1_synth.v $(CURDIR)/$(ECO_FLOW)/6_final.v) || status=1; \
+	(cd $(ECO_ROOT) && bash tests/scan/run.sh $(CURDIR)/$(ECO_FLOW)/6_final.v $(CURDIR)/$(FLOW)/scan_chains.txt) || status=1; \
+	bash eco/spill_off/mutants.sh --jobs 4 || status=1; \
+	exit $$status
