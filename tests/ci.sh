@@ -31,7 +31,7 @@ launch() {
     shift
     echo "== $name (in the background): $*"
     started[$name]=$SECONDS
-    ( "$@" >build/ci/$name.log 2>&1; echo $? >build/ci/$name.status ) &
+    ( "$@" >build/ci/$name.log 2>&1; echo "$? $SECONDS" >build/ci/$name.status ) &
 }
 
 collect() {
@@ -40,13 +40,15 @@ collect() {
     while [ ! -s build/ci/$name.status ]; do
         wait -n 2>/dev/null || sleep 5
     done
-    if [ "$(cat build/ci/$name.status)" = 0 ]; then
+    local status end
+    read -r status end <build/ci/$name.status
+    if [ "$status" = 0 ]; then
         passed=$((passed + 1))
-        echo "== $name: pass ($((SECONDS - started[$name])) s from its start)"
+        echo "== $name: pass ($((end - started[$name])) s)"
     else
         failed=$((failed + 1))
         failures+=("$name")
-        echo "== $name: FAIL ($((SECONDS - started[$name])) s from its start), last lines of $log:"
+        echo "== $name: FAIL ($((end - started[$name])) s), last lines of $log:"
         tail -n 25 "$log" | sed 's/^/   | /'
     fi
 }
