@@ -203,7 +203,7 @@ foreach key [lsort [dict keys $home]] {
 }
 close $report
 
-# The enable is a NAND of the six threshold QN nets, on the second NAND2, OAI21, NOR2 and INV of
+# The enable is a NAND of the six inverted threshold bits, on the second NAND2, OAI21, NOR2 and INV of
 # the two free groups nearest to the threshold registers: NAND2 and OAI21 (both A inputs on one
 # net) for pairs of bits, NOR2 and INV to join them, an OAI21 for the enable, then a NOR2 and an
 # INV to drive its sixteen loads
@@ -225,8 +225,79 @@ foreach group [lsort -command {apply {{a b} {
 }
 lassign $enable_groups first second
 
+# Each threshold bit is taken from a net routed on M4 and below, so that routing it again leaves
+# M5 and above as they are: the register's QN net, else the output of an inverter or buffer behind
+# it. Two QN nets of release 1.1 reach M5. A bit taken in its true polarity gets an inverter, an
+# XNOR2 with its other input left on the tie net.
+set top_level [[[ord::get_db_tech] findLayer M4] getRoutingLevel]
+proc wire_top_level {net} {
+    set top 0
+    set wire [$net getWire]
+    if {$wire eq "NULL"} {
+        return $top
+    }
+    set decoder [odb::dbWireDecoder]
+    $decoder begin $wire
+    while {[set opcode [$decoder next]] != $odb::dbWireDecoder_END_DECODE} {
+        if {$opcode in [list $odb::dbWireDecoder_PATH $odb::dbWireDecoder_JUNCTION $odb::dbWireDecoder_SHORT $odb::dbWireDecoder_VWIRE]} {
+            set top [expr {max($top, [[$decoder getLayer] getRoutingLevel])}]
+        } elseif {$opcode == $odb::dbWireDecoder_TECH_VIA} {
+            set top [expr {max($top, [[[$decoder getTechVia] getTopLayer] getRoutingLevel])}]
+        } elseif {$opcode == $odb::dbWireDecoder_VIA} {
+            set top [expr {max($top, [[[$decoder getVia] getTopLayer] getRoutingLevel])}]
+        }
+    }
+    return $top
+}
+
+proc threshold_source {bit} {
+    set found {}
+    set layer [list [list [[[dict get $::threshold $bit] findITerm QN] getNet] 1 0]]
+    for {set depth 0} {$depth < 3} {incr depth} {
+        set next {}
+        foreach entry $layer {
+            lassign $entry net inverted
+            if {[wire_top_level $net] <= $::top_level} {
+                lappend found [list $net $inverted $depth [$net getITermCount]]
+            }
+            foreach iterm [$net getITerms] {
+                set master [[$iterm getInst] getMaster]
+                if {![$iterm isInputSignal] || ![regexp {^(INV|BUF)} [$master getName] -> kind]} continue
+                foreach output [[$iterm getInst] getITerms] {
+                    if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+                        lappend next [list [$output getNet] [expr {$kind eq "INV" ? !$inverted : $inverted}]]
+                    }
+                }
+            }
+        }
+        set layer $next
+    }
+    if {![llength $found]} {
+        error "change: threshold bit $bit has no net on M4 and below within two buffers of its register"
+    }
+    # Nearest to the register first, then fewest pins to route again, then the QN polarity
+    return [lrange [lindex [lsort -integer -index 2 [lsort -integer -index 3 [lsort -integer -decreasing -index 1 $found]]] 0] 0 1]
+}
+
+set spare_inverters [list [spare $first xnor2_2] [spare $second xnor2_2]]
 proc threshold_net {bit} {
-    return [[[dict get $::threshold $bit] findITerm QN] getNet]
+    lassign [threshold_source $bit] net inverted
+    if {$inverted} {
+        return $net
+    }
+    if {![llength $::spare_inverters]} {
+        error "change: more than two threshold bits need an inverter"
+    }
+    set cell [lindex $::spare_inverters 0]
+    set ::spare_inverters [lrange $::spare_inverters 1 end]
+    set inverted_net [net_named "spill_off_bit_${bit}_n"]
+    attach $cell A $net "enable_bit_${bit}_inverted"
+    attach $cell Y $inverted_net "enable_bit_${bit}_inverted"
+    return $inverted_net
+}
+foreach bit {0 1 2 3 4 5} {
+    set bit_net($bit) [threshold_net $bit]
+    puts "change: THRESH.spill\[$bit\] taken from [$bit_net($bit) getName]"
 }
 
 set any_01 [net_named spill_off_any_01]
@@ -238,21 +309,21 @@ set enable_local [net_named spill_off_enable_local]
 set enable_n [net_named spill_off_enable_n]
 
 set cell [spare $first nand2_2]
-attach $cell A [threshold_net 0] enable_bits_01
-attach $cell B [threshold_net 1] enable_bits_01
+attach $cell A $bit_net(0) enable_bits_01
+attach $cell B $bit_net(1) enable_bits_01
 attach $cell Y $any_01 enable_bits_01
 set cell [spare $first oai21_2]
-attach $cell A1 [threshold_net 2] enable_bits_23
-attach $cell A2 [threshold_net 2] enable_bits_23
-attach $cell B [threshold_net 3] enable_bits_23
+attach $cell A1 $bit_net(2) enable_bits_23
+attach $cell A2 $bit_net(2) enable_bits_23
+attach $cell B $bit_net(3) enable_bits_23
 attach $cell Y $any_23 enable_bits_23
 set cell [spare $first nor2_2]
 attach $cell A $any_01 enable_bits_0123
 attach $cell B $any_23 enable_bits_0123
 attach $cell Y $none_0123 enable_bits_0123
 set cell [spare $second nand2_2]
-attach $cell A [threshold_net 4] enable_bits_45
-attach $cell B [threshold_net 5] enable_bits_45
+attach $cell A $bit_net(4) enable_bits_45
+attach $cell B $bit_net(5) enable_bits_45
 attach $cell Y $any_45 enable_bits_45
 set cell [spare $second inv_2]
 attach $cell A $any_45 enable_bits_45_inverted

@@ -58,9 +58,18 @@ $(ECO)/1_change.odb: $(call inputs,$(FLOW)/6_final.odb $(FLOW)/6_final.spef eco/
 	@grep -E "^change:" $(FLOW_LOG)/9_2_eco_change.log
 
 eco-route: $(ECO_FLOW)/5_4_fill.odb
+# A round that ends on violations against neighbours routed on M4 and below releases them and asks
+# for another round (exit status 3), in which they are routed again with the changed nets
 $(ECO)/route_wiring.json: $(call inputs,$(ECO)/1_change.odb eco/spill_off/route.tcl)
-	$(call stage,9_3_eco_route,openroad -no_init -threads 4 -exit eco/spill_off/route.tcl)
-	@grep -E "^route:" $(FLOW_LOG)/9_3_eco_route.log
+	@rm -f $(ECO)/released_nets.txt $(FLOW_LOG)/9_3_eco_route_*.log
+	@for round in 1 2 3 4; do \
+		start=$$(date +%s); status=0; \
+		openroad -no_init -threads 4 -exit eco/spill_off/route.tcl > $(FLOW_LOG)/9_3_eco_route_$$round.log 2>&1 || status=$$?; \
+		echo "9_3_eco_route_$$round $$(( $$(date +%s) - start )) s" >> $(FLOW)/stage_times.txt; \
+		grep -E "^(route|FAIL):" $(FLOW_LOG)/9_3_eco_route_$$round.log | grep -v " pins [0-9]*, shapes"; \
+		[ $$status -eq 3 ] || break; \
+	done; \
+	if [ $$status -ne 0 ]; then echo "stage 9_3_eco_route failed, see $(FLOW_LOG)/9_3_eco_route_$$round.log"; rm -f $@; exit 1; fi
 
 $(ECO_FLOW)/5_4_fill.odb: $(ECO)/links.txt $(call inputs,$(ECO)/route_wiring.json eco/spill_off/splice.py)
 	$(call stage,9_4_eco_splice,openroad -no_init -threads 4 -exit -python eco/spill_off/splice.py)
