@@ -61,7 +61,7 @@ proc spare {group cell} {
     return [dict get $::spares $group $cell]
 }
 
-# Connections are collected first and made in one pass, so that the report lists every pin
+# Every net and spare that the change touches, for the lists below
 set used {}
 set nets_changed {}
 proc net_named {name} {
@@ -87,12 +87,28 @@ proc attach {inst pin net function} {
 
 # AND gates at the D inputs of the sixteen flag registers. Only a group's second NAND2, OAI21,
 # NOR2 and INV serve here and in the enable, so that every group keeps one spare of each kind
-# and the spare distance bound still holds for later changes. A gate is a NAND2 and INV pair,
+# but the BUFx4 and the spare distance bound still holds for later changes. A gate is a NAND2 and INV pair,
 # or an OAI21 with both A inputs on the enable and a NOR2 as the inverter.
 dict for {group cells} $spares {
     dict set free $group {nand2_inv_2 oai21_nor2_2}
 }
 set enable [net_named u_core_select.spill_enable]
+
+# The enable takes the two groups nearest to the threshold registers, ahead of the gates: its
+# path runs through seven gates of the weakest drive, while the flags have over 300 ps to spare
+set sum_x 0
+set sum_y 0
+dict for {bit inst} $threshold {
+    lassign [centre $inst] x y
+    incr sum_x $x
+    incr sum_y $y
+}
+set threshold_centre [list [expr {$sum_x / 6}] [expr {$sum_y / 6}]]
+lassign [lsort -command {apply {{a b} {
+    expr {[distance [group_centre $a] $::threshold_centre] - [distance [group_centre $b] $::threshold_centre]}
+}}} [dict keys $spares]] first second
+dict set free $first {}
+dict set free $second {}
 
 # Each flag register gets the free gate with the shortest detour from the flag's driver through the
 # gate to the register, shortest detours first. The flags' setup slack at SS, read here on 1.1's
@@ -125,7 +141,7 @@ foreach key [dict keys $gated] {
 }
 set taken {}
 foreach group [dict keys $spares] {
-    dict set taken $group 0
+    dict set taken $group [expr {2 - [llength [dict get $free $group]]}]
 }
 set home {}
 foreach pair [lsort -integer -index 2 $pairs] {
@@ -172,6 +188,9 @@ foreach key [lsort [dict keys $home]] {
     dict set placed $key $best
     set flop [dict get $gated $key]
     set slot [lindex [dict get $free $best] 0]
+    if {$slot eq ""} {
+        error "change: group g$best has no free gate left for stage_a_spill_$key"
+    }
     dict set free $best [lrange [dict get $free $best] 1 end]
 
     set d_pin [$flop findITerm D]
@@ -203,27 +222,9 @@ foreach key [lsort [dict keys $home]] {
 }
 close $report
 
-# The enable is a NAND of the six inverted threshold bits, on the second NAND2, OAI21, NOR2 and INV of
-# the two free groups nearest to the threshold registers: NAND2 and OAI21 (both A inputs on one
-# net) for pairs of bits, NOR2 and INV to join them, an OAI21 for the enable, then a NOR2 and an
-# INV to drive its sixteen loads
-set sum_x 0
-set sum_y 0
-dict for {bit inst} $threshold {
-    lassign [centre $inst] x y
-    incr sum_x $x
-    incr sum_y $y
-}
-set threshold_centre [list [expr {$sum_x / 6}] [expr {$sum_y / 6}]]
-set enable_groups {}
-foreach group [lsort -command {apply {{a b} {
-    expr {[distance [group_centre $a] $::threshold_centre] - [distance [group_centre $b] $::threshold_centre]}
-}}} [dict keys $spares]] {
-    if {[llength [dict get $free $group]] == 2 && [llength $enable_groups] < 2} {
-        lappend enable_groups $group
-    }
-}
-lassign $enable_groups first second
+# The enable is a NAND of the six inverted threshold bits: NAND2 and OAI21 (both A inputs on one
+# net) for pairs of bits, NOR2 and INV to join them and an OAI21 for the enable, which the
+# group's BUFx4 drives to the sixteen gates
 
 # Each threshold bit is taken from a net routed on M4 and below, so that routing it again leaves
 # M5 and above as they are: the register's QN net, else the output of an inverter or buffer behind
@@ -306,7 +307,6 @@ set any_45 [net_named spill_off_any_45]
 set none_0123 [net_named spill_off_none_0123]
 set none_45 [net_named spill_off_none_45]
 set enable_local [net_named spill_off_enable_local]
-set enable_n [net_named spill_off_enable_n]
 
 set cell [spare $first nand2_2]
 attach $cell A $bit_net(0) enable_bits_01
@@ -333,12 +333,8 @@ attach $cell A1 $none_0123 enable
 attach $cell A2 $none_0123 enable
 attach $cell B $none_45 enable
 attach $cell Y $enable_local enable
-set cell [spare $second nor2_2]
+set cell [spare $second buf_1]
 attach $cell A $enable_local enable_driver
-attach $cell B $enable_local enable_driver
-attach $cell Y $enable_n enable_driver
-set cell [spare $first inv_2]
-attach $cell A $enable_n enable_driver
 attach $cell Y $enable enable_driver
 
 

@@ -101,10 +101,16 @@ $(ECO)/handoff/baltoro_phs_pin_order.txt: $(ECO)/links.txt $(call inputs,$(ECO_H
 
 # The changed database timed in each mode as the flow times 1.1's, and the changed area drawn
 eco-final-timing: $(ECO_FLOW)/reports/final_timing.done
-$(ECO_FLOW)/reports/final_timing.done: $(ECO)/links.txt $(call inputs,$(ECO_FLOW)/6_final.odb flow/final_timing.tcl sdc/baltoro_phs_shift.sdc $(ROUTED_COMMON))
+$(ECO_FLOW)/reports/final_timing.done: $(ECO)/links.txt $(call inputs,$(ECO_FLOW)/6_final.odb $(FLOW)/6_final.odb flow/final_timing.tcl \
+		eco/spill_off/gate_slack.tcl sdc/baltoro_phs_shift.sdc $(ROUTED_COMMON))
 	$(call stage,9_8_eco_timing_func,(cd $(ECO_ROOT) && FLOW_MODE=func $(OPENROAD_RUN) flow/final_timing.tcl))
 	$(call stage,9_8_eco_timing_shift,(cd $(ECO_ROOT) && FLOW_MODE=shift $(OPENROAD_RUN) flow/final_timing.tcl))
 	@grep -h "^timing:" $(FLOW_LOG)/9_8_eco_timing_func.log $(FLOW_LOG)/9_8_eco_timing_shift.log
+	$(call stage,9_8_eco_gate_slack_before,GATE_SLACK_DB=$(FLOW)/6_final GATE_SLACK_OUT=$(ECO_FLOW)/reports/gate_slack_before.txt \
+		$(OPENROAD_RUN) eco/spill_off/gate_slack.tcl)
+	$(call stage,9_8_eco_gate_slack_after,GATE_SLACK_DB=$(ECO_FLOW)/6_final GATE_SLACK_OUT=$(ECO_FLOW)/reports/gate_slack_after.txt \
+		$(OPENROAD_RUN) eco/spill_off/gate_slack.tcl)
+	@paste $(ECO_FLOW)/reports/gate_slack_before.txt $(ECO_FLOW)/reports/gate_slack_after.txt | grep -v "^#"
 	@touch $@
 
 eco-pictures: $(ECO_FLOW)/reports/changed_area.png
