@@ -3,7 +3,7 @@ design = "eco/spill_off/design.json"
 patience = 4
 
 [files]
-synth = "build/eco/spill_off/1_synth.v"
+synth = "build/eco/spill_off/synth/1_synth.v"
 odb = "build/eco/spill_off/flow/6_final.odb"
 gds = "build/eco/spill_off/flow/6_final.gds"
 
