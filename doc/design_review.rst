@@ -203,3 +203,77 @@ Second review
      - ``+test=s6_reset_write``, setup and hold of the reset paths in the ``func``
        timing run
      - passed (bench case, and setup and hold met in every mode and corner in record "Full flow and sign-off at 32 cores")
+
+Review of the release 1.2 change
+--------------------------------
+
+Release 1.2 makes ``THRESH.spill`` = 0 turn spilling off, as a metal-only change on the
+spare cells of release 1.1's routed database. Before any of it was built, the change as
+first planned was reviewed in the same way against the requirements, the "Cores" and
+"Registers" sections of "Baltoro-PHS interface", the core selector's RTL, the spare-cell
+notes and the sign-off tool's rules for frozen layouts. That plan gated the spill test in
+Select B with ``|THRESH.spill``, or with a spare flop holding it, and routed the changed
+nets with the incremental global and detailed router. "Passed" below means the bench run of
+the patched copy at commit 6e4b300 and the sign-off of the changed database in record 17.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 31 8 28 20 8
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+     - Status
+   * - E1
+     - ``THRESH.spill`` at 0, one handler on core 5 and every other load 0, and a payload
+       of a message preferring cluster 1. Its Select A flags are taken under 0 (every load
+       is at least 0), then a write of 5 is applied, and a gate in Select B sees the flags
+       with the enable at 1 and spills the payload to core 0. Under 0 and under 5 alike it
+       belongs on core 4.
+     - Medium
+     - The enable gates the flags where they are taken, at the D inputs of
+       ``stage_a_spill_plain`` and ``stage_a_spill_after_hit`` (16 AND functions and one
+       six-input OR), so each pick follows the threshold of its own Select A cycle. "Where
+       requests meet" states the rule.
+     - ``+test=spill_write`` (writes 0 to 5 and 5 to 0 at every offset into the access
+       and during traffic), ``+test=spill_off`` (two payloads on consecutive cycles, so
+       the backup flag's gate counts), ``eco/spill_off/mutants.sh`` (the gate moved to
+       Select B must be caught)
+     - passed
+   * - E2
+     - The changed nets (threshold bits to the spare group, gate inputs and outputs, the
+       group's tie net) are destroyed and routed again with ``global_route
+       -start_incremental`` and ``detailed_route``. That router also moves neighbouring
+       nets and clock trunks, and neither FIXED wires nor dont_touch stop it, so a shifted
+       segment on M5 fails the frozen layer comparison.
+     - High
+     - The changed nets are routed in a scratch session read from the DEF, in which every
+       other net is a special net with its shapes as special wires, on M2 to M4 only. Their
+       wiring is then written into the changed database and nothing else is touched.
+     - ``signoff/baltoro_phs_spill_off.toml``: [frozen] layers M5 to M9 and V4 to V8, and
+       no cell added, removed, moved or resized
+     - passed
+   * - E3
+     - A spare flop that registers the enable moves its clock pin from the group's tie net
+       to a leaf clock net, which the frozen clock-tree item reports, and it stays out of
+       the scan chains against full scan. ``SDFHx1`` has only ``QN``, so it also needs an
+       inverter.
+     - Medium
+     - The D-input gate of E1 needs no flop, and none is used.
+     - The floorplan check's spare-flop rule and the frozen clock-tree item on the changed
+       database
+     - passed
+   * - E4
+     - A write of ``THRESH`` from 0 to 5 while the preferred cluster's best core holds 10
+       is applied in the ``clk`` domain partway through an access of about eight
+       ``apb_clk`` cycles, but the reference model changed its threshold only when the
+       access completed. Every payload picked in between spills in the RTL and was checked
+       as not spilling, so a correct design failed.
+     - Medium
+     - The model accepts the pick of either value from the start of a ``THRESH`` write to
+       ``apb_pready``, as it does for ``CTRL.enable``, and checks exact picks after it.
+     - ``+test=spill_write``; a copy of the model that switches at ``apb_pready`` fails
+       it on the patched RTL
+     - passed

@@ -258,13 +258,57 @@ A change uses the spares as follows:
    from the group's ``BUFx4`` driven by that net where the leaf is already loaded. Its
    ``SE`` and ``SI`` stay tied low, so the new flop is not scanned. Add it to the scan
    notes with the change.
-4. Route the changed nets incrementally on M1 to M7 (``global_route
-   -start_incremental``, ``odb::dbWire_destroy`` on each changed net, ``global_route
-   -end_incremental``, ``detailed_route``), then time, extract and sign off as for the
-   block itself.
+4. Route the changed nets with every other wire held. The incremental router
+   (``global_route -start_incremental``, ``detailed_route``) also moves neighbouring
+   wires and clock trunks, and neither FIXED wires nor dont_touch stop it. The change of
+   release 1.2 therefore routes its nets in a scratch session read from the DEF, in which
+   every other net is a special net with its shapes as special wires, on M2 to M4 only, and
+   writes only their wiring into the changed database (``eco/spill_off/route.tcl`` and
+   ``splice.py``). Then time, extract and sign off as for the block itself.
 
 Only wiring changes. Every spare is already placed (status FIRM) and powered by the rails,
-so the cells, their placement and the layers inside them stay as they are.
+so the cells, their placement and the layers inside them stay as they are. Keep one spare
+of each kind in every group where you can, so that the largest distance to a free spare
+of each kind stays within the plan's bound for the next change. ``scripts/spare_check.py``
+with the list of used spares as its third argument measures it.
+
+Release 1.2: spilling off
+-------------------------
+
+From release 1.2, ``THRESH.spill`` = 0 turns spilling off. Every payload and completion
+then goes to the least-loaded core of its message's preferred cluster, however loaded,
+and a core that reaches 63 counts in ``LOAD_ERR``. Values 1 to 63 and the reset value of 8
+behave as before. Software that must run on releases 1.1 and earlier too must not write
+0, since those releases spill every payload and completion at 0. A pick made while a
+``THRESH`` write is in progress follows either the old or the new value, and every pick
+after ``apb_pready`` follows the new one.
+
+The change was made in metal only on release 1.1's routed database, so the cells, their
+places, the clock tree, the pins and every layer from M5 up are those of release 1.1.
+``make signoff`` rebuilds release 1.1's database and makes the change on it, and writes
+the changed database's views to ``build/eco/spill_off/handoff`` under the names listed
+above. Its spare list ends each line with ``used`` and the spare's function, or ``free``.
+The lists of used spares and changed nets are copied beside it as ``spares_used.txt`` and
+``changed_nets.txt``.
+
+.. list-table:: What the change used and rerouted (record 17)
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Item
+     - Content
+   * - Spares used
+     - 41 in groups g25, g26, g29 to g36: the second NAND2, OAI21, NOR2 and INV of each,
+       the second XNOR2 of g31 and g32 as inverters, and g31's BUFx4 as the enable driver
+   * - Nets routed again
+     - 73 changed nets (the threshold bits' nets ``_00009_``, ``_00010_``, ``_00011_``,
+       ``_00013_``, ``_23867_`` and ``_23883_``, the sixteen flag nets
+       ``u_core_select.g_rank[k].half[21]`` and ``half[32]``, the tie nets of the ten
+       groups, and the new ``spill_off_*`` and ``u_core_select.spill_enable`` nets) and
+       three neighbours (``_17994_``, ``_00560_``, ``_17759_``), 1,408 um in all
+   * - Layers changed
+     - M2, M3, M4, the pin stubs on M1, and V1 to V3; M5 to M9 and V4 to V8 are as in
+       release 1.1
 
 Estimates
 ---------
