@@ -18,3 +18,6 @@ run,record,num_cores,stage_reached,wns_ps,tns_ns,hold_ps,overflow,drc,cell_area_
 17,13_closing_run.rst,32,ECO fill GDS sign-off,28.7,0.0,6.0,0,0,6884.9,49658,make signoff from a clean clone at 4e732f8; every check passed but stale pending rows and the record; SIGNOFF PASS after the rows were removed and the figures recorded
 18,14_spare_cells.rst,32,global route,19.8,0.0,12.5,0,,,,spare stage (36 groups of 19 cells) on the placed database; clock tree -15.4 ps and global route +19.8 ps against -13.9 and +35.1 ps in release 1.0; no overflow
 19,16_release_1_1.rst,32,make signoff from a clean clone,20.7,0.0,10.0,0,0,6956.7,50320,release 1.1 at 562c54e: 684 spare cells; ECO times the ports as sign-off does; SIGNOFF PASS (29 passed) and every own script passed
+20,17_spill_off_change.rst,32,ECO held-net route (stopped),,,,0,41,,,release 1.2 change with every other net held as special wiring: 41 router violations left from the fourth iteration on
+21,17_spill_off_change.rst,32,ECO route and final,-100.7,-0.546,12.6,0,0,6956.7,50320,neighbours released in rounds and the route clean; the enable on seven weak gates in groups 50 um apart missed setup
+22,17_spill_off_change.rst,32,ECO route final sign-off,20.7,0.0,10.0,0,40,6956.7,50320,enable beside the threshold registers with a BUFx4; frozen passed with M5 and above unchanged; SIGNOFF FAIL on 40 corner-spacing misses against held wires
