@@ -254,7 +254,7 @@ the patched copy at commit 6e4b300 and the sign-off of the changed database in r
        wiring is then written into the changed database and nothing else is touched.
      - ``signoff/baltoro_phs_spill_off.toml``: [frozen] layers M5 to M9 and V4 to V8, and
        no cell added, removed, moved or resized
-     - passed
+     - frozen passed; routing and DRC open on corner spacing against held wires (signoff/pending)
    * - E3
      - A spare flop that registers the enable moves its clock pin from the group's tie net
        to a leaf clock net, which the frozen clock-tree item reports, and it stays out of
