@@ -243,8 +243,10 @@ checks passed::
 - rtl proved the changed netlist against the patched RTL, and bench, coverage and mutants
   passed on the patched copy.
 - equiv, gatesim and size did not run: ``files.synth`` named the resynthesized netlist in
-  the wrong folder. The path is mended in the configuration; see below for the run that
-  followed.
+  the wrong folder. With the path mended (commit 66429d0), ``signoff run --only
+  equiv,size,gatesim --record`` on the same build passed all three (282 s): equiv 6 of 6
+  against the resynthesized patched RTL (41,510 cells), gatesim 24 of 24 on that netlist
+  and the final one, size 2 of 2.
 - routing found 40 corner-spacing misses (11 on M2, 29 on M3), and drc 23 corner-to-corner
   markers (M2.S.6, M3.S.6) at the same places. Every one lies between a wire that the change
   routed again and a held wire. The scratch router reported no violation, so it does not

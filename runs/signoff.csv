@@ -29,5 +29,6 @@ baltoro_phs_spill_off,max_delays_ns,1.2
 baltoro_phs_spill_off,period_ns,1.2
 baltoro_phs_spill_off,power_mw,114.764
 baltoro_phs_spill_off,setup_slack_ns,0.020736
+baltoro_phs_spill_off,synth_cells,41510
 baltoro_phs_spill_off,timed_endpoints,38932
 baltoro_phs_spill_off,wire_length_um,441832

@@ -180,7 +180,7 @@ added, so the chains and the list of unscanned flops are those of release 1.1.
 | Nets routed again | recorded | 76 (73 changed, 3 neighbours), 1,408 um on M2 to M4 | |
 | Spares used | | 41 of 684; every group keeps each kind but one BUFx4, largest distance to a free spare 57.2 um | |
 | Routing and DRC | clean | 40 corner-spacing misses, 23 DRC markers (open, signoff/pending) | clean |
-| Equivalence, gate simulation, size | pass | not run in record 17 (wrong netlist path, since mended) | pass |
+| Equivalence, gate simulation, size | pass | pass (run of their own after the netlist path was mended) | pass |
 | Final netlist against the patched RTL | proved | proved (sign-off rtl) | |
 | Bench on the patched copy, coverage, mutants | pass | pass; mutants of the changed lines 10 of 10 caught | |
 | Own scripts: audit, SLVT, floorplan and scan, spares, four-state, scan shift | pass | pass; SLVT 1.2% | pass |
