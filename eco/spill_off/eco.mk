@@ -71,9 +71,17 @@ $(ECO)/route_wiring.json: $(call inputs,$(ECO)/1_change.odb eco/spill_off/route.
 	done; \
 	if [ $$status -ne 0 ]; then echo "stage 9_3_eco_route failed, see $(FLOW_LOG)/9_3_eco_route_$$round.log"; rm -f $@; exit 1; fi
 
-$(ECO_FLOW)/5_4_fill.odb: $(ECO)/links.txt $(call inputs,$(ECO)/route_wiring.json eco/spill_off/splice.py)
+$(ECO)/2_splice.odb: $(ECO)/links.txt $(call inputs,$(ECO)/route_wiring.json eco/spill_off/splice.py)
 	$(call stage,9_4_eco_splice,openroad -no_init -threads 4 -exit -python eco/spill_off/splice.py)
 	@grep -E "^splice:" $(FLOW_LOG)/9_4_eco_splice.log
+
+# The router's checker does not judge spacing against the held special wiring, so the spliced
+# database is judged again with every net as regular wiring, and corner spacing on the changed nets
+# is repaired with patches until that check names no changed net (record 18)
+$(ECO_FLOW)/5_4_fill.odb: $(call inputs,$(ECO)/2_splice.odb eco/spill_off/corner_stage.sh eco/spill_off/route_check.tcl \
+		eco/spill_off/corner_fix.py)
+	$(call stage,9_4_eco_corner,bash eco/spill_off/corner_stage.sh)
+	@grep -E "^(route_check|corner_fix|corner_stage):" $(FLOW_LOG)/9_4_eco_corner.log | grep -v " patch on "
 
 # Final database, DEF, netlist, extraction and timing by the flow's own final script, then the GDS
 eco-final: $(ECO_FLOW)/6_final.odb

@@ -8,7 +8,7 @@ import odb
 
 eco_dir = os.environ.get("ECO_DIR", "build/eco/spill_off")
 source = f"{eco_dir}/1_change.odb"
-target = f"{eco_dir}/flow/5_4_fill.odb"
+target = f"{eco_dir}/2_splice.odb"
 start = os.environ.get("START_ODB", "build/flow/6_final.odb")
 top_layer = "M4"
 
