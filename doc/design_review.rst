@@ -252,9 +252,12 @@ the patched copy at commit 6e4b300 and the sign-off of the changed database in r
      - The changed nets are routed in a scratch session read from the DEF, in which every
        other net is a special net with its shapes as special wires, on M2 to M4 only. Their
        wiring is then written into the changed database and nothing else is touched.
+       The scratch router judges no spacing rule against special wiring, so the spliced
+       database is checked again with every net as regular wiring, and its corner-spacing
+       misses against held wires are repaired with patches on the changed nets (record 18).
      - ``signoff/baltoro_phs_spill_off.toml``: [frozen] layers M5 to M9 and V4 to V8, and
-       no cell added, removed, moved or resized
-     - frozen passed; routing and DRC open on corner spacing against held wires (signoff/pending)
+       no cell added, removed, moved or resized; sign-off's routing and drc
+     - frozen, routing and drc passed on the development build (record 18)
    * - E3
      - A spare flop that registers the enable moves its clock pin from the group's tie net
        to a leaf clock net, which the frozen clock-tree item reports, and it stays out of

@@ -291,7 +291,7 @@ above. Its spare list ends each line with ``used`` and the spare's function, or 
 The lists of used spares and changed nets are copied beside it as ``spares_used.txt`` and
 ``changed_nets.txt``.
 
-.. list-table:: What the change used and rerouted (record 17)
+.. list-table:: What the change used and rerouted (record 18)
    :header-rows: 1
    :widths: 30 70
 
@@ -306,6 +306,9 @@ The lists of used spares and changed nets are copied beside it as ``spares_used.
        ``u_core_select.g_rank[k].half[21]`` and ``half[32]``, the tie nets of the ten
        groups, and the new ``spill_off_*`` and ``u_core_select.spill_enable`` nets) and
        three neighbours (``_17994_``, ``_00560_``, ``_17759_``), 1,408 um in all
+   * - Corner repair
+     - 38 patches of 1 to 9 nm on M2 (10) and M3 (28) on 24 of those nets, each carrying a
+       line end 1 nm past the end of a release 1.1 wire on the next track
    * - Layers changed
      - M2, M3, M4, the pin stubs on M1, and V1 to V3; M5 to M9 and V4 to V8 are as in
        release 1.1

@@ -21,3 +21,5 @@ run,record,num_cores,stage_reached,wns_ps,tns_ns,hold_ps,overflow,drc,cell_area_
 20,17_spill_off_change.rst,32,ECO held-net route (stopped),,,,0,41,,,release 1.2 change with every other net held as special wiring: 41 router violations left from the fourth iteration on
 21,17_spill_off_change.rst,32,ECO route and final,-100.7,-0.546,12.6,0,0,6956.7,50320,neighbours released in rounds and the route clean; the enable on seven weak gates in groups 50 um apart missed setup
 22,17_spill_off_change.rst,32,ECO route final sign-off,20.7,0.0,10.0,0,40,6956.7,50320,enable beside the threshold registers with a BUFx4; frozen passed with M5 and above unchanged; SIGNOFF FAIL on 40 corner-spacing misses against held wires
+23,18_corner_spacing.rst,32,router checker on record 17's database,,,,,40,,,context experiment: 40 corner-spacing markers with every net regular and 0 with the held nets as special wiring; the scratch router judges no spacing against held wiring
+24,18_corner_spacing.rst,32,ECO route final sign-off,20.7,0.0,10.0,0,0,6956.7,50320,corner repair after the splice (38 patches on 24 changed nets) judged by the router's checker with every net regular; SIGNOFF PASS (29 passed) in the development build

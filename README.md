@@ -13,7 +13,7 @@ The block is one flat level, `baltoro_phs`, on ASAP7 with the yield-approved cel
 Its base layers carry 684 spare cells in 36 groups, so that a change of a few tens of gates
 can be made in metal only. Release 1.2 is the first such change: `THRESH.spill` = 0 turns
 spilling off, made on 41 spares of release 1.1's routed database with only M1 to M4 and V1
-to V3 rewired. It is signed off on the development build (record 17), and its clean release
+to V3 rewired. It is signed off on the development build (record 18), and its clean release
 run is still to be made (see "Release 1.2" below).
 
 ![Routed layout of release 1.1 by unit, with the clock tree and the 36 spare groups](runs/pictures/16_routed.png)
@@ -58,7 +58,9 @@ for `signoff/baltoro_phs_spill_off.toml` on the patched copy of the sources, and
 from synthesis through placement and the spare cells with the early sign-off on that
 database, and the project's own checks (cell-list audit with its clock-net rule, SLVT
 share, floorplan and scan rules, spare check, each also on bad inputs that it must
-reject), the four-state reset simulation and the scan shift simulation. It took 1,379 s on
+reject), the cases of the change's corner-repair stage (seven of `eco/spill_off/corner_fix.py`,
+the whole stage on a drawn corner, and its check on a missing net), the four-state reset
+simulation and the scan shift simulation. It took 1,379 s on
 this machine at commit 6e4b300, run at low priority beside a routing job, and closes with a
 line `ci: N passed, N failed`.
 
@@ -71,7 +73,7 @@ Other targets:
 | `make flow-all` | the whole flow to `build/flow/6_final.gds` |
 | `make flow-signoff` | release 1.1 alone: the flow from a clean build to GDS and the hand-off views, then every sign-off check and the own scripts |
 | `make signoff` | release 1.1's flow from a clean build to GDS, then side by side: its hand-off, sign-off and own scripts (`make signoff-base`), and the release 1.2 change on its database with that change's hand-off, sign-off and own scripts (`make signoff-spill-off`) |
-| `make eco-flow` | the release 1.2 change: patched sources, resynthesis, spare rewiring, held-net route, splice, final database and GDS in `build/eco/spill_off` |
+| `make eco-flow` | the release 1.2 change: patched sources, resynthesis, spare rewiring, held-net route, splice, corner repair, final database and GDS in `build/eco/spill_off` |
 | `make handoff` | routed database, GDS, abstract LEF, netlists, SPEF, timing models at SS, TT and FF, SDC of both modes, pin order, scan chains and spare list in `build/handoff` (see doc/integration.rst); `make signoff` adds the audit and sign-off reports |
 | `make final-timing` | the final database timed as the ECO rounds time it, per mode, beside sign-off's figures |
 | `make pictures` | the routed layout by unit without fill, with the clock tree and spares, and the global route's congestion map, in `build/flow/reports` |
@@ -95,7 +97,7 @@ rumur for `make model`, and the ASAP7 platform of OpenROAD-flow-scripts in `$FLO
 | `scripts/` | own checks: cell-list audit, SLVT share, floorplan and scan rules, spare cells |
 | `tests/` | CI steps, four-state and scan shift simulations, bad inputs in `tests/cases/` |
 | `signoff/` | sign-off configurations of release 1.1 and of the release 1.2 change, locked limits and the pending list |
-| `eco/spill_off/` | the release 1.2 change: RTL and testbench patch, its design JSON, the change, route, splice and picture scripts, and the mutant script of the changed lines |
+| `eco/spill_off/` | the release 1.2 change: RTL and testbench patch, its design JSON, the change, route, splice, corner-repair and picture scripts, the mutant script of the changed lines, and the diagnostic scripts of record 18 (`corner_probe.tcl`, `corner_context.tcl`, `ops_compare.py`), which the build does not run |
 | `doc/` | plan, interface, pipeline micro-architecture, protocol models, design review, integration notes |
 | `runs/` | run table, run records, layout pictures and report excerpts |
 
@@ -132,9 +134,10 @@ Closed, each with a passing check or run:
   1.1, against 4.0 to 5.2 ps before.
 - Hand-off views (`make handoff`) and the integration notes (doc/integration.rst).
 
-Open: release 1.2's change fails sign-off's routing and drc on corner spacing against held
-wires (two rows in signoff/pending, record 17), and its clean release run is still to be
-made. Release 1.1 has nothing open. Weaknesses that stay, each written down in record 16 or
+Open: release 1.2's clean release run (`make signoff` from a clone at the release commit)
+is still to be made; its change is signed off on the development build (record 18), and
+signoff/pending is empty. `make signoff` as committed has not yet run end to end. Release
+1.1 has nothing open. Weaknesses that stay, each written down in record 16 or
 its predecessors:
 
 - The macros have typical-only Liberty views, so paths through them, their power and the
@@ -164,26 +167,31 @@ ports, clock tree, placement, base layers, pins, pin order and outline, and ever
 M5 to M9 and V4 to V8. The design review of the change is in doc/design_review.rst (E1 to
 E4) and the notes for software and integration in doc/integration.rst.
 
-Release 1.2 is not released yet. The figures below come from record 17, the change made and
-signed off in the development build at commit 6e4b300, where `signoff run --record` wrote
-the rows of `baltoro_phs_spill_off` into runs/signoff.csv. The clean `make signoff` at a
-commit holding those rows, which would make the release, has not been run. No flop was
-added, so the chains and the list of unscanned flops are those of release 1.1.
+Release 1.2 is not released yet. The figures below come from records 17 and 18, the change
+made and signed off in the development build. Record 17 left corner-spacing misses between
+the changed wires and release 1.1's wires; record 18 traced them to the scratch router,
+which judges no spacing against the held special wiring, and added a stage that checks the
+spliced database with every net regular and patches the changed nets' line ends. At commit
+ae50e86, `signoff run --record` gave SIGNOFF PASS (29 passed) and wrote the rows of
+`baltoro_phs_spill_off` in runs/signoff.csv. The clean `make signoff` at a commit holding
+those rows, which would make the release, has not been run. No flop was added, so the
+chains and the list of unscanned flops are those of release 1.1.
 
-| Figure | Limit or goal | Release 1.2 change (record 17) | Release 1.1 |
+| Figure | Limit or goal | Release 1.2 change (records 17 and 18) | Release 1.1 |
 |---|---|---|---|
 | Setup at SS, both modes | met | +20.7 ps | +20.7 ps |
 | Hold at SS, TT and FF, both modes | met | +10.0 ps | +10.0 ps |
 | Setup at the sixteen gated registers, SS | met | +206.3 ps at least (from +326.6 ps before) | |
 | Cells added, removed, moved, resized | 0 each | 0 each | |
 | Clock tree, placement, base layers, pins, outline, M5 to M9 and V4 to V8 | unchanged | unchanged (sign-off frozen, 17 of 17) | |
-| Nets routed again | recorded | 76 (73 changed, 3 neighbours), 1,408 um on M2 to M4 | |
+| Nets routed again | recorded | 76 (73 changed, 3 neighbours), 1,408 um on M2 to M4; 38 corner patches on 24 of them | |
 | Spares used | | 41 of 684; every group keeps each kind but one BUFx4, largest distance to a free spare 57.2 um | |
-| Routing and DRC | clean | 40 corner-spacing misses, 23 DRC markers (open, signoff/pending) | clean |
-| Equivalence, gate simulation, size | pass | pass (run of their own after the netlist path was mended) | pass |
+| Routing and DRC | clean | clean (record 18; record 17 had 40 corner-spacing misses and 23 DRC markers) | clean |
+| Equivalence, gate simulation, size | pass | pass | pass |
 | Final netlist against the patched RTL | proved | proved (sign-off rtl) | |
 | Bench on the patched copy, coverage, mutants | pass | pass; mutants of the changed lines 10 of 10 caught | |
 | Own scripts: audit, SLVT, floorplan and scan, spares, four-state, scan shift | pass | pass; SLVT 1.2% | pass |
+| Sign-off | SIGNOFF PASS | SIGNOFF PASS, 29 passed (development build, record 18) | SIGNOFF PASS, 29 passed (release run, record 16) |
 | Power of the workload | | 114.8 mW (estimate: typical-only macro views) | 114.8 mW |
 
 ## Release 1.1
