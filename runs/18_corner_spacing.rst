@@ -146,7 +146,9 @@ The 40 markers gave 38 patches (two pairs of markers share a corner of the chang
 28 on M3, on 24 of the 76 nets. The 24 one-tiling markers before and after are single-net
 markers on held nets (M4 at x = 65.0 um, M3 at x = 35.6 um) on tile edges. The patches are
 1 to 9 nm long along the track (4 nm on M2; 1 to 4 nm on M3 but one of 9 nm); they add no net, cell or layer, and M5 and above stay
-as they were.
+as they were. ``corner_context.tcl`` on the repaired database, every net regular, gcell step
+1.871 um, reported 18 markers, none of them corner spacing: the 18 tile-edge markers on held
+nets of the run before the repair.
 
 CI runs the stage's cases (``tests/cases/corner_bad_inputs.py``) on a two-net database
 drawn on the kit's technology: a corner 3 nm short along the track, which the checker finds
