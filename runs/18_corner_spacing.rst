@@ -227,14 +227,30 @@ in record 17 (206.3 to 397.9 ps); the four-state simulation (6 of 6); the scan s
 through the eight chains. The picture of the changed area below was drawn from this
 database; the release run draws it again.
 
+``make signoff-spill-off``, the half of ``make signoff`` that follows release 1.1's build,
+then ran as committed at commit 4a04dc5 in the same build folder (2,042 s). Every change
+stage was up to date but the resynthesis, which ran again and gave the same netlist. It ran
+the hand-off views, sign-off, own checks, final timing, picture, four-state and scan
+simulations and the mutant script, and ended with exit status 0::
+
+   SIGNOFF PASS baltoro_phs_spill_off: 30 passed; not applicable: antenna, rebuilt, levels, faults
+   PASS  record       19 of 19 items passed
+   xcheck: 6 passed, 0 failed
+   scan: 8 passed, 0 failed
+   mutants: PASS, the clean copy passes and all 10 mutants are caught
+
+The record check there compared the run with the rows written above, all within their
+bounds.
+
 .. image:: pictures/18_changed_area.png
 
 What failed or went unchecked
 -----------------------------
 
 - Release 1.2 is not released: the clean ``make signoff`` from a clone at a commit holding
-  these rows has not been run, and ``make signoff`` as committed has still not been run
-  end to end. These runs were made stage by stage in the development build.
+  these rows has not been run. Its second half, ``make signoff-spill-off``, ran as
+  committed in the development build; its first half (release 1.1 from an empty build) and
+  the two halves side by side have not run since record 16.
 - The repair is made after the router, on shapes the router did not judge, and the
   acceptance is the router's own checker on the whole changed area with every net regular,
   then sign-off. The router's blindness to spacing against special wiring stays: any later

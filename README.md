@@ -60,8 +60,8 @@ database, and the project's own checks (cell-list audit with its clock-net rule,
 share, floorplan and scan rules, spare check, each also on bad inputs that it must
 reject), the cases of the change's corner-repair stage (seven of `eco/spill_off/corner_fix.py`,
 the whole stage on a drawn corner, and its check on a missing net), the four-state reset
-simulation and the scan shift simulation. It took 1,379 s on
-this machine at commit 6e4b300, run at low priority beside a routing job, and closes with a
+simulation and the scan shift simulation. It took 1,175 s (12 of 12 steps passed) on
+this machine at commit bef3e23, from a clean clone with an empty HOME, and closes with a
 line `ci: N passed, N failed`.
 
 Other targets:
@@ -136,7 +136,8 @@ Closed, each with a passing check or run:
 
 Open: release 1.2's clean release run (`make signoff` from a clone at the release commit)
 is still to be made; its change is signed off on the development build (record 18), and
-signoff/pending is empty. `make signoff` as committed has not yet run end to end. Release
+signoff/pending is empty. `make signoff-spill-off` ran there as committed (SIGNOFF PASS, 30
+passed, record check 19 of 19); `make signoff` as a whole has not yet run end to end. Release
 1.1 has nothing open. Weaknesses that stay, each written down in record 16 or
 its predecessors:
 
