@@ -8,8 +8,8 @@ wire of release 1.1. These runs found the cause, repaired the misses and signed 
 off again. They ran in the development build folder, on release 1.1's database and the
 change's database of record 17 (start DEF ``9ad47ead...``), and not from a clean clone.
 The diagnostic scripts are committed beside the change in ``eco/spill_off``
-(``corner_probe.tcl``, ``corner_context.tcl``, ``ops_compare.py``); they are not part of
-the build.
+(``corner_probe.tcl``, ``corner_context.tcl``, ``probe_procs.tcl``, ``ops_compare.py``);
+they are not part of the build.
 
 The rule
 --------
@@ -21,7 +21,7 @@ parallel spacing applies, or stand at least 8.7 nm apart along it. The DRC deck'
 M3.S.6 check the same corner-to-corner distance of 20 nm, except where the facing edges are
 36 nm or longer.
 
-At the first of the places that the issue named, ``_04029_`` (held) against
+At the first of the places that sign-off listed, ``_04029_`` (held) against
 ``spare_g32_low`` (changed) at 41.856, 114.651 um, ``corner_probe.tcl`` read these M2
 shapes from the changed database (um)::
 
@@ -47,7 +47,8 @@ The three questions, each with what was run:
    from the changed one, and they are equal rectangle for rectangle (``_04029_``: two
    segments and three VIA23 on M2 near the place, the same in both). The route stage
    turns each held wire into special wiring from the same path shapes, patches and vias,
-   and ``corner_context.tcl`` below, which converts them the same way, keeps every shape.
+   one box for each; the boxes were not compared with the wires after the conversion.
+   ``corner_context.tcl`` below converts them the same way.
    The splice's own comparison (50,910 other nets word for word, 86,468 shapes above M4)
    had shown before that the held nets come back unchanged.
 2. **Does the detailed router judge corner spacing against special wiring?** No.
@@ -98,13 +99,13 @@ Two further findings of the probe, written down because they cost time:
 Fix
 ---
 
-Of the fixes that the issue lists, the cause rules out two as a complete fix:
+Three fixes were weighed against the cause:
 
 - Held shapes with their true extents: they already have them (question 1).
 - Releasing each miss's held partner: 32 of the 40 partners are routed on M4 and below
-  and could be released, but eight are not (five nets that reach M5 or M6,
-  ``_18468_``, ``_19097_``, ``_24024_``, ``_00539_``, ``_15210_``; two clock nets; and
-  ``ht_wr_data[143]``). And the router, still blind to corner spacing against the wires
+  and could be released, but eight are not: six nets that reach M5 or M6
+  (``_18468_``, ``_19097_``, ``_24024_``, ``ht_wr_data[143]``, ``_00539_``, ``_15210_``)
+  and two clock nets. And the router, still blind to corner spacing against the wires
   that stay held, can make new misses beside the released nets' new routes. Not run.
 - A spacing rule on the changed nets: the router judges no spacing rule against special
   wiring (question 2), so a rule on the changed nets would not be judged there either.
