@@ -20,6 +20,9 @@ endef
 # Stages depend on content stamps, one per input file, each holding the file's hash and rewritten
 # only when the hash changes. A stage therefore reruns when what it reads has changed, and not when
 # a file was only touched or checked out again; a stage whose output comes out the same stops the rerun there.
+# Each make process hashes into a file named with its shell's PID, because make signoff runs two makes
+# side by side over the same stamps, and with one shared name one process removed the other's file
+# before that one's mv.
 STAMP := $(FLOW)/stamp
 inputs = $(addprefix $(STAMP)/,$(addsuffix .sha256,$(1)))
 
@@ -31,7 +34,7 @@ inputs = $(addprefix $(STAMP)/,$(addsuffix .sha256,$(1)))
 $(STAMP)/%.sha256: % FORCE
 	@test -d build || mkdir -p "$$(readlink build || echo build)"
 	@mkdir -p $(@D)
-	@sha256sum $< > $@.new; if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+	@new=$@.$$$$.new; sha256sum $< > $$new; if cmp -s $$new $@; then rm $$new; else mv $$new $@; fi
 
 # Settings that a stage reads, picked by name from its script and the scripts it sources, as a stamp
 # of their own; a change to another stage's setting leaves the stage alone
@@ -39,13 +42,13 @@ settings = $(STAMP)/settings/$(1).txt
 $(STAMP)/settings/%.txt: flow/settings.tcl flow/settings_used.py FORCE
 	@test -d build || mkdir -p "$$(readlink build || echo build)"
 	@mkdir -p $(@D)
-	@python3 flow/settings_used.py flow/settings.tcl flow/$*.tcl > $@.new; if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+	@new=$@.$$$$.new; python3 flow/settings_used.py flow/settings.tcl flow/$*.tcl > $$new; if cmp -s $$new $@; then rm $$new; else mv $$new $@; fi
 
 # Synthesis parameters from the make command line, as a stamp of their own
 $(STAMP)/synth_parameters.txt: FORCE
 	@test -d build || mkdir -p "$$(readlink build || echo build)"
 	@mkdir -p $(@D)
-	@echo "NUM_CORES=$(NUM_CORES)" > $@.new; if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+	@new=$@.$$$$.new; echo "NUM_CORES=$(NUM_CORES)" > $$new; if cmp -s $$new $@; then rm $$new; else mv $$new $@; fi
 
 .PHONY: lib synth synth-units floorplan pdn taps scan-swap global-place scan-stitch place spares place-report \
 	cts global-route detail-route eco fill final gds handoff final-timing pictures flow-all ci-flow flow-clean checks checks-final check-fails flow-signoff
