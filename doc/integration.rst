@@ -291,7 +291,7 @@ above. Its spare list ends each line with ``used`` and the spare's function, or 
 The lists of used spares and changed nets are copied beside it as ``spares_used.txt`` and
 ``changed_nets.txt``.
 
-.. list-table:: What the change used and rerouted (record 18)
+.. list-table:: What the change used and rerouted (record 18; the same in the run of record 19)
    :header-rows: 1
    :widths: 30 70
 

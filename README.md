@@ -13,8 +13,9 @@ The block is one flat level, `baltoro_phs`, on ASAP7 with the yield-approved cel
 Its base layers carry 684 spare cells in 36 groups, so that a change of a few tens of gates
 can be made in metal only. Release 1.2 is the first such change: `THRESH.spill` = 0 turns
 spilling off, made on 41 spares of release 1.1's routed database with only M1 to M4 and V1
-to V3 rewired. It is signed off on the development build (record 18), and its clean release
-run is still to be made (see "Release 1.2" below).
+to V3 rewired. It is signed off in the development build (record 18). Its first release run
+(record 19) gave SIGNOFF PASS for both configurations but failed on a race in the build, so
+release 1.2 is not released yet (see "Release 1.2" below).
 
 ![Routed layout of release 1.1 by unit, with the clock tree and the 36 spare groups](runs/pictures/16_routed.png)
 
@@ -134,12 +135,15 @@ Closed, each with a passing check or run:
   1.1, against 4.0 to 5.2 ps before.
 - Hand-off views (`make handoff`) and the integration notes (doc/integration.rst).
 
-Open: release 1.2's clean release run (`make signoff` from a clone at the release commit)
-is still to be made; its change is signed off on the development build (record 18), and
-signoff/pending is empty. `make signoff-spill-off` ran there as committed (SIGNOFF PASS, 30
-passed, record check 19 of 19); `make signoff` as a whole has not yet run end to end. Release
-1.1 has nothing open. Weaknesses that stay, each written down in record 16 or
-its predecessors:
+Open: release 1.2 is not released. Its first release run, `make signoff` from a clean clone
+at commit b03accc (record 19), gave SIGNOFF PASS for `baltoro_phs` (29 passed, record check
+18 of 18) and for `baltoro_phs_spill_off` (30 passed, record check 19 of 19), and every own
+script passed on both databases. It still exited with status 2, because the two halves that
+`make signoff` runs side by side raced over one content stamp and stopped release 1.1's
+`make handoff`. Commit bc4d4c2 gives each make process a file of its own for the stamp
+hash. The release run has to be made again at that commit or later. signoff/pending is
+empty, and release 1.1 has nothing open. Weaknesses that stay, each written down in record
+16 or later:
 
 - The macros have typical-only Liberty views, so paths through them, their power and the
   IR drop are estimates.
@@ -156,6 +160,13 @@ its predecessors:
   wires. The ECO rounds, which come last, time what sign-off times.
 - Synthesis names the two reset nets (`clk_rst`, `apb_rst`) whose register-array flops get
   a reset gate cell; a new reset would have to be added there.
+- The scratch router of the change's held-net route judges no spacing rule against the held
+  special wiring (record 18). Any later change routed that way must go through the corner
+  stage, which repairs corner spacing only and fails on any other marker kind.
+- The corner stage counts a marker only when the checker reports it at both gcell steps.
+  A real marker seen at one tiling only would pass the stage and be left to sign-off.
+- In `make signoff` the two halves' sign-off runs ask for 16 threads of the machine's 15
+  cores while they overlap.
 
 ## Release 1.2
 
@@ -170,13 +181,15 @@ E4) and the notes for software and integration in doc/integration.rst.
 
 Release 1.2 is not released yet. The figures below come from records 17 and 18, the change
 made and signed off in the development build. Record 17 left corner-spacing misses between
-the changed wires and release 1.1's wires; record 18 traced them to the scratch router,
+the changed wires and release 1.1's wires. Record 18 traced them to the scratch router,
 which judges no spacing against the held special wiring, and added a stage that checks the
 spliced database with every net regular and patches the changed nets' line ends. At commit
 ae50e86, `signoff run --record` gave SIGNOFF PASS (29 passed) and wrote the rows of
-`baltoro_phs_spill_off` in runs/signoff.csv. The clean `make signoff` at a commit holding
-those rows, which would make the release, has not been run. No flop was added, so the
-chains and the list of unscanned flops are those of release 1.1.
+`baltoro_phs_spill_off` in runs/signoff.csv. Record 19 is the first clean `make signoff` at
+a commit holding those rows (b03accc). It gave the same figures, on databases equal to
+record 18's (the DEFs byte for byte), and failed only on the build race described under
+"Closed and open". No flop was added, so the chains and the list of unscanned flops are
+those of release 1.1.
 
 | Figure | Limit or goal | Release 1.2 change (records 17 and 18) | Release 1.1 |
 |---|---|---|---|
@@ -192,7 +205,7 @@ chains and the list of unscanned flops are those of release 1.1.
 | Final netlist against the patched RTL | proved | proved (sign-off rtl) | |
 | Bench on the patched copy, coverage, mutants | pass | pass; mutants of the changed lines 10 of 10 caught | |
 | Own scripts: audit, SLVT, floorplan and scan, spares, four-state, scan shift | pass | pass; SLVT 1.2% | pass |
-| Sign-off | SIGNOFF PASS | SIGNOFF PASS, 29 passed (development build, record 18) | SIGNOFF PASS, 29 passed (release run, record 16) |
+| Sign-off | SIGNOFF PASS | SIGNOFF PASS, 29 passed (development build, record 18); 30 passed with the record check in the release run of record 19, which exited 2 on the build race | SIGNOFF PASS, 29 passed (release run, record 16) |
 | Power of the workload | | 114.8 mW (estimate: typical-only macro views) | 114.8 mW |
 
 ## Release 1.1
