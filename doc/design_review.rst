@@ -257,7 +257,8 @@ the patched copy at commit 6e4b300 and the sign-off of the changed database in r
        misses against held wires are repaired with patches on the changed nets (record 18).
      - ``signoff/baltoro_phs_spill_off.toml``: [frozen] layers M5 to M9 and V4 to V8, and
        no cell added, removed, moved or resized; sign-off's routing and drc
-     - frozen, routing and drc passed on the development build (record 18)
+     - frozen, routing and drc passed on the development build (record 18) and in the
+       release run (record 20)
    * - E3
      - A spare flop that registers the enable moves its clock pin from the group's tie net
        to a leaf clock net, which the frozen clock-tree item reports, and it stays out of

@@ -287,11 +287,15 @@ The change was made in metal only on release 1.1's routed database, so the cells
 places, the clock tree, the pins and every layer from M5 up are those of release 1.1.
 ``make signoff`` rebuilds release 1.1's database and makes the change on it, and writes
 the changed database's views to ``build/eco/spill_off/handoff`` under the names listed
-above. Its spare list ends each line with ``used`` and the spare's function, or ``free``.
-The lists of used spares and changed nets are copied beside it as ``spares_used.txt`` and
-``changed_nets.txt``.
+above. The release 1.2 views are those, taken from ``build/eco/spill_off/flow/6_final.odb``
+and signed off with ``signoff/baltoro_phs_spill_off.toml``. Release 1.1's views, from
+``build/flow/6_final.odb`` and ``signoff/baltoro_phs.toml``, stay in ``build/handoff``
+beside them. Both sets were written by the release run of release 1.2 (commit f4abf09,
+record 20). The release 1.2 spare list ends each line with ``used`` and the spare's
+function, or ``free``. The lists of used spares and changed nets are copied beside it as
+``spares_used.txt`` and ``changed_nets.txt``.
 
-.. list-table:: What the change used and rerouted (record 18; the same in the run of record 19)
+.. list-table:: What release 1.2 used and rerouted (record 20, on the same database as records 18 and 19)
    :header-rows: 1
    :widths: 30 70
 

@@ -24,3 +24,4 @@ run,record,num_cores,stage_reached,wns_ps,tns_ns,hold_ps,overflow,drc,cell_area_
 23,18_corner_spacing.rst,32,router checker on record 17's database,,,,,40,,,context experiment: 40 corner-spacing markers with every net regular and 0 with the held nets as special wiring; the scratch router judges no spacing against held wiring
 24,18_corner_spacing.rst,32,ECO route final sign-off,20.7,0.0,10.0,0,0,6956.7,50320,corner repair after the splice (38 patches on 24 changed nets) judged by the router's checker with every net regular; SIGNOFF PASS (29 passed) in the development build
 25,19_release_run_1_2.rst,32,make signoff from a clean clone,20.7,0.0,10.0,0,0,6956.7,50320,first release 1.2 run at b03accc: SIGNOFF PASS for both configurations and every own script passed; exit 2 because make handoff of release 1.1 stopped on a race of the two halves over a content stamp (fixed in bc4d4c2)
+26,20_release_1_2.rst,32,make signoff from a clean clone,20.7,0.0,10.0,0,0,6956.7,50320,release 1.2 run at f4abf09: exit 0 in 7324 s; SIGNOFF PASS for both configurations with their record checks; every own script passed; both final DEFs equal to records 18 and 19

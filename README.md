@@ -13,39 +13,39 @@ The block is one flat level, `baltoro_phs`, on ASAP7 with the yield-approved cel
 Its base layers carry 684 spare cells in 36 groups, so that a change of a few tens of gates
 can be made in metal only. Release 1.2 is the first such change: `THRESH.spill` = 0 turns
 spilling off, made on 41 spares of release 1.1's routed database with only M1 to M4 and V1
-to V3 rewired. It is signed off in the development build (record 18). Its first release run
-(record 19) gave SIGNOFF PASS for both configurations but failed on a race in the build, so
-release 1.2 is not released yet (see "Release 1.2" below).
+to V3 rewired. Release 1.2 is commit f4abf09, signed off by its release run (record 20).
 
-![Routed layout of release 1.1 by unit, with the clock tree and the 36 spare groups](runs/pictures/16_routed.png)
+![Routed layout by unit, with the clock tree and the 36 spare groups, drawn by the release 1.2 run at f4abf09 from release 1.1's final database, which release 1.2 rewires on M1 to M4 only](runs/pictures/20_routed.png)
 
 ## Targets and results
 
-Every figure of release 1.1 is from record 16: `make signoff` from a clean clone at
-commit 562c54e, beside the locked limits, on 8 threads, which gave SIGNOFF PASS with 29
-checks passed and exited 0 with every own script passing. Release 1.0's figures are from
-record 13 and stand where they did not move.
+Every figure of release 1.2 is from record 20: `make signoff` from a clean clone at
+commit f4abf09, beside the locked limits, on 8 threads, which gave SIGNOFF PASS for
+`baltoro_phs_spill_off` (30 checks passed) and for `baltoro_phs` (29 passed) and exited 0
+with every own script passing on both databases. Release 1.1's figures are from record 16,
+the same kind of run at commit 562c54e. Release 1.0's column, from record 13, is filled
+only where its figure differed.
 
-| Target | Limit | Release 1.1 | Release 1.0 | Source |
-|---|---|---|---|---|
-| Setup, `clk` at SS (0.63 V, 100 C), 5% OCV, both modes | met | +20.7 ps | +28.7 ps | sign-off slack |
-| Hold at SS, TT and FF, both modes | met | +10.0 ps (a scan-in at FF) | +6.0 ps (`in_desc[26]` at FF) | sign-off slack |
-| Sustained dispatch rate | at least 400 Gb/s | 424.1 Gb/s (three-packet messages, all payloads held) | | bench `+test=workload` |
-| One long message at line rate during its header handler | at least 400 Gb/s | 454.9 Gb/s | | bench `+test=long_message` |
-| Latency, accepted payload to `dsp_valid` | at most 8 cycles | 7 cycles | | bench `+test=latency` |
-| Placed cells | about 48,000 | 49,636, and 684 spare cells (50,320 in all) | 49,658 | sign-off, spare check |
-| Spare cells | about 1 to 2% of the placed cells | 36 groups of 19 cells, 1.4% of the cells, 73.5 um2; every row point within 57.2 um of each kind | none | own spare check |
-| Excluded cells in any netlist, every cell on a clock net | none | none in the twelve netlists from synthesis to the final one | none in eleven (clock-net drivers only) | own audit |
-| SLVT share | at most 28% | 1.2% (623 of 50,320 cells) | 1.4% | own check on the final netlist |
-| Static IR drop per rail | at most 3% | 1.88% VDD, 1.64% VSS | | sign-off ir |
-| Clock-pin slew at TT | at most 60 ps | 28.3 ps | 30.2 ps | sign-off clocks |
-| Port registers against the mean clock arrival, func | within 60 ps (5% of the period) | 17.4 ps at SS, 12.3 ps at TT | within 17 ps at every corner | sign-off clocks |
-| Slew, capacitance, fanout | Liberty and SDC limits | met | | sign-off electrical |
-| Outline | 25,326 um2 box at most, L fixed at RTL freeze | 188.352 x 134.460 um box, notch 75.168 x 60.480 um; cells and macros 59.2% of the L core | 58.8% | sign-off goals, own floorplan check |
-| Final netlist against the RTL | proved | 29,358 of 29,359 points proved, one on random cycles | | sign-off rtl |
-| DRC, LVS, routing, grid, placement, macros, equivalence, gate simulation, crossings | clean | clean | | sign-off |
-| Four-state reset simulation, scan shift through eight chains | pass | pass on the RTL, the synthesized and the final netlist; eight chains | four-state on the final netlist by hand | own scripts |
-| Power of the workload | | 114.8 mW (estimate: typical-only macro views) | | sign-off power |
+| Target | Limit | Release 1.2 | Release 1.1 | Release 1.0 | Source |
+|---|---|---|---|---|---|
+| Setup, `clk` at SS (0.63 V, 100 C), 5% OCV, both modes | met | +20.7 ps | +20.7 ps | +28.7 ps | sign-off slack |
+| Hold at SS, TT and FF, both modes | met | +10.0 ps (a scan-in at FF) | +10.0 ps (a scan-in at FF) | +6.0 ps (`in_desc[26]` at FF) | sign-off slack |
+| Sustained dispatch rate | at least 400 Gb/s | 424.1 Gb/s | 424.1 Gb/s (three-packet messages, all payloads held) | | bench `+test=workload` |
+| One long message at line rate during its header handler | at least 400 Gb/s | 454.9 Gb/s | 454.9 Gb/s | | bench `+test=long_message` |
+| Latency, accepted payload to `dsp_valid` | at most 8 cycles | 7 cycles | 7 cycles | | bench `+test=latency` |
+| Placed cells | about 48,000 | 50,320 with the spares, 41 of them in use | 49,636, and 684 spare cells (50,320 in all) | 49,658 | sign-off, spare check |
+| Spare cells | about 1 to 2% of the placed cells | 643 of 684 free; every group keeps each kind but one BUFx4; every row point within 57.2 um of a free spare of each kind | 36 groups of 19 cells, 1.4% of the cells, 73.5 um2; every row point within 57.2 um of each kind | none | own spare check |
+| Excluded cells in any netlist, every cell on a clock net | none | none in the three netlists of the change, or in release 1.1's twelve that it starts from | none in the twelve netlists from synthesis to the final one | none in eleven (clock-net drivers only) | own audit |
+| SLVT share | at most 28% | 1.2% (623 of 50,320 cells) | 1.2% (623 of 50,320 cells) | 1.4% | own check on the final netlist |
+| Static IR drop per rail | at most 3% | 1.88% VDD, 1.64% VSS | 1.88% VDD, 1.64% VSS | | sign-off ir |
+| Clock-pin slew at TT | at most 60 ps | 28.3 ps | 28.3 ps | 30.2 ps | sign-off clocks |
+| Port registers against the mean clock arrival, func | within 60 ps (5% of the period) | 17.4 ps at SS, 12.3 ps at TT | 17.4 ps at SS, 12.3 ps at TT | within 17 ps at every corner | sign-off clocks |
+| Slew, capacitance, fanout | Liberty and SDC limits | met | met | | sign-off electrical |
+| Outline | 25,326 um2 box at most, L fixed at RTL freeze | unchanged (sign-off frozen, 17 of 17) | 188.352 x 134.460 um box, notch 75.168 x 60.480 um; cells and macros 59.2% of the L core | 58.8% | sign-off goals, own floorplan check |
+| Final netlist against the RTL | proved | 29,358 of 29,359 points proved against the changed RTL, one on random cycles | 29,358 of 29,359 points proved, one on random cycles | | sign-off rtl |
+| DRC, LVS, routing, grid, placement, macros, equivalence, gate simulation, crossings | clean | clean | clean | | sign-off |
+| Four-state reset simulation, scan shift through eight chains | pass | pass on the changed RTL, its synthesized and its final netlist; eight chains | pass on the RTL, the synthesized and the final netlist; eight chains | four-state on the final netlist by hand | own scripts |
+| Power of the workload | | 114.8 mW (estimate: typical-only macro views) | 114.8 mW (estimate) | | sign-off power |
 
 ## Using it
 
@@ -109,7 +109,8 @@ of 188.352 by 134.460 um with the north-east notch of 75.168 by 60.480 um, which
 L-shaped die of 20,779.6 um2. One RTL change followed, with its report line in the commit:
 the pending store's free map, whose clear and set paths ran through a 1,024-bit decode and
 failed setup in run 10. Bench, coverage, mutants, equivalence and the RTL comparison pass
-on it. Release 1.1 changed no RTL.
+on it. Release 1.1 changed no RTL, and release 1.2 changes it only in a patched copy (see
+"Release 1.2").
 
 Closed, each with a passing check or run:
 
@@ -134,16 +135,13 @@ Closed, each with a passing check or run:
   extraction (record 15). The gap is 0.0 ps at TT and FF and 1.8 ps at SS on release
   1.1, against 4.0 to 5.2 ps before.
 - Hand-off views (`make handoff`) and the integration notes (doc/integration.rst).
+- Release 1.2, the metal-only spill-off change, signed off by its release run (record 20),
+  with the race of the two halves of `make signoff` over the content stamps fixed
+  (bc4d4c2, seen in record 19).
 
-Open: release 1.2 is not released. Its first release run, `make signoff` from a clean clone
-at commit b03accc (record 19), gave SIGNOFF PASS for `baltoro_phs` (29 passed, record check
-18 of 18) and for `baltoro_phs_spill_off` (30 passed, record check 19 of 19), and every own
-script passed on both databases. It still exited with status 2, because the two halves that
-`make signoff` runs side by side raced over one content stamp and stopped release 1.1's
-`make handoff`. Commit bc4d4c2 gives each make process a file of its own for the stamp
-hash. The release run has to be made again at that commit or later. signoff/pending is
-empty, and release 1.1 has nothing open. Weaknesses that stay, each written down in record
-16 or later:
+Open: signoff/pending is empty, and releases 1.1 and 1.2 have nothing open. Weaknesses
+that stay, each written down in record 16 or later (those of the release 1.2 change are
+listed under "Release 1.2"):
 
 - The macros have typical-only Liberty views, so paths through them, their power and the
   IR drop are estimates.
@@ -160,15 +158,14 @@ empty, and release 1.1 has nothing open. Weaknesses that stay, each written down
   wires. The ECO rounds, which come last, time what sign-off times.
 - Synthesis names the two reset nets (`clk_rst`, `apb_rst`) whose register-array flops get
   a reset gate cell; a new reset would have to be added there.
-- The scratch router of the change's held-net route judges no spacing rule against the held
-  special wiring (record 18). Any later change routed that way must go through the corner
-  stage, which repairs corner spacing only and fails on any other marker kind.
-- The corner stage counts a marker only when the checker reports it at both gcell steps.
-  A real marker seen at one tiling only would pass the stage and be left to sign-off.
-- In `make signoff` the two halves' sign-off runs ask for 16 threads of the machine's 15
-  cores while they overlap.
 
 ## Release 1.2
+
+Release 1.2 is commit f4abf09 and its run, record 20: `make signoff` from a clean clone
+beside the locked limits, on 8 threads, with SIGNOFF PASS for both configurations, every
+own script passing on both databases, exit status 0, and no edit between the start of the
+run and its verdict. The run rebuilt release 1.1's database to GDS, made the change on it,
+and wrote the hand-off views of both in `build/handoff` and `build/eco/spill_off/handoff`.
 
 Release 1.2 makes `THRESH.spill` = 0 turn spilling off (doc/interface.rst, "Cores"), as
 a metal-only change on release 1.1's routed database, which make rebuilds from 1.1's
@@ -177,36 +174,55 @@ applied to a copy in `build/eco/spill_off/src`. Its sign-off configuration
 `signoff/baltoro_phs_spill_off.toml` holds the layout to release 1.1's under `[frozen]`:
 ports, clock tree, placement, base layers, pins, pin order and outline, and every shape on
 M5 to M9 and V4 to V8. The design review of the change is in doc/design_review.rst (E1 to
-E4) and the notes for software and integration in doc/integration.rst.
-
-Release 1.2 is not released yet. The figures below come from records 17 and 18, the change
-made and signed off in the development build. Record 17 left corner-spacing misses between
-the changed wires and release 1.1's wires. Record 18 traced them to the scratch router,
-which judges no spacing against the held special wiring, and added a stage that checks the
-spliced database with every net regular and patches the changed nets' line ends. At commit
-ae50e86, `signoff run --record` gave SIGNOFF PASS (29 passed) and wrote the rows of
-`baltoro_phs_spill_off` in runs/signoff.csv. Record 19 is the first clean `make signoff` at
-a commit holding those rows (b03accc). It gave the same figures, on databases equal to
-record 18's (the DEFs byte for byte), and failed only on the build race described under
-"Closed and open". No flop was added, so the chains and the list of unscanned flops are
+E4), and the notes for software and integration, with the views and the change table, in
+doc/integration.rst. No flop was added, so the chains and the list of unscanned flops are
 those of release 1.1.
 
-| Figure | Limit or goal | Release 1.2 change (records 17 and 18) | Release 1.1 |
+The change was made and signed off in the development build first. Record 17 left
+corner-spacing misses between the changed wires and release 1.1's wires. Record 18 traced
+them to the scratch router, which judges no spacing against the held special wiring, added
+a stage that checks the spliced database with every net regular and patches the changed
+nets' line ends, and wrote the rows of `baltoro_phs_spill_off` in runs/signoff.csv with
+`signoff run --record`. The first release run (record 19, at b03accc) passed every check
+but exited 2 on a race of the two halves of `make signoff` over a content stamp, which
+bc4d4c2 fixed. Record 20's databases equal records 18 and 19's, both final DEFs byte for
+byte.
+
+| Figure | Limit or goal | Release 1.2 (record 20) | Release 1.1 (record 16) |
 |---|---|---|---|
+| Sign-off | SIGNOFF PASS | SIGNOFF PASS, 30 passed, record check 19 of 19 against record 18's rows | SIGNOFF PASS, 29 passed (record 16); again in record 20, with record check 18 of 18 against its own rows |
 | Setup at SS, both modes | met | +20.7 ps | +20.7 ps |
 | Hold at SS, TT and FF, both modes | met | +10.0 ps | +10.0 ps |
-| Setup at the sixteen gated registers, SS | met | +206.3 ps at least (from +326.6 ps before) | |
+| Setup and hold at the sixteen gated registers, worst of SS and FF | met | +206.3 ps setup (from +326.6 ps before the change), +83.0 ps hold | |
 | Cells added, removed, moved, resized | 0 each | 0 each | |
-| Clock tree, placement, base layers, pins, outline, M5 to M9 and V4 to V8 | unchanged | unchanged (sign-off frozen, 17 of 17) | |
-| Nets routed again | recorded | 76 (73 changed, 3 neighbours), 1,408 um on M2 to M4; 38 corner patches on 24 of them | |
+| Clock tree, placement, base layers, pins, outline, M5 to M9 and V4 to V8 | unchanged | unchanged (sign-off frozen, 17 of 17); 0 of 86,468 shapes above M4 differ | |
+| Nets routed again | recorded | 76 (73 changed, 3 neighbours released in routing rounds of 4, 1 and 0 shorts), 1,408 um on M2 to M4 (record 18, the same DEF); 38 corner patches on 24 of them | |
 | Spares used | | 41 of 684; every group keeps each kind but one BUFx4, largest distance to a free spare 57.2 um | |
-| Routing and DRC | clean | clean (record 18; record 17 had 40 corner-spacing misses and 23 DRC markers) | clean |
+| Routing and DRC | clean | clean | clean |
 | Equivalence, gate simulation, size | pass | pass | pass |
-| Final netlist against the patched RTL | proved | proved (sign-off rtl) | |
+| Final netlist against the patched RTL | proved | 29,358 of 29,359 points proved, one on random cycles | |
 | Bench on the patched copy, coverage, mutants | pass | pass; mutants of the changed lines 10 of 10 caught | |
-| Own scripts: audit, SLVT, floorplan and scan, spares, four-state, scan shift | pass | pass; SLVT 1.2% | pass |
-| Sign-off | SIGNOFF PASS | SIGNOFF PASS, 29 passed (development build, record 18); 30 passed with the record check in the release run of record 19, which exited 2 on the build race | SIGNOFF PASS, 29 passed (release run, record 16) |
+| Own scripts: audit, SLVT, floorplan and scan, spares, four-state, scan shift | pass | pass; SLVT 1.2%; four-state 6 of 6, scan shift 8 of 8 | pass |
+| Wire length | | 441,832 um | 440,715 um |
 | Power of the workload | | 114.8 mW (estimate: typical-only macro views) | 114.8 mW |
+
+### Closed and open
+
+Closed: the change, its sign-off with `[frozen]` and the record check, its own scripts and
+mutants, and the release run. signoff/pending is empty. Open, as weaknesses of the way the
+change was routed and built, each written down in record 18 or later:
+
+- The scratch router of the change's held-net route judges no spacing rule against the held
+  special wiring (record 18). The corner stage stands in for it. Any later change routed
+  that way must go through that stage, which repairs corner spacing only and fails on any
+  other marker kind.
+- The corner stage counts a marker only when the checker reports it at both gcell steps.
+  A real marker seen at one tiling only would pass the stage and be left to sign-off, whose
+  routing and DRC checks passed here.
+- In `make signoff` the two halves run side by side on 8 threads each, so they can ask for
+  16 threads of the machine's 15 cores. In record 19 the two sign-off runs overlapped; in
+  record 20 they did not, and the release 1.1 sign-off ran beside the change's route on 4
+  threads.
 
 ## Release 1.1
 
