@@ -61,8 +61,8 @@ database, and the project's own checks (cell-list audit with its clock-net rule,
 share, floorplan and scan rules, spare check, each also on bad inputs that it must
 reject), the cases of the change's corner-repair stage (seven of `eco/spill_off/corner_fix.py`,
 the whole stage on a drawn corner, and its check on a missing net), the four-state reset
-simulation and the scan shift simulation. It took 1,373 s (12 of 12 steps passed) on
-this machine at commit baf6159, from a clean clone with an empty HOME, and closes with a
+simulation and the scan shift simulation. It took 635 s (12 of 12 steps passed) at commit
+201e5ff, from a clean clone with an empty HOME, on the machine of record 20, and closes with a
 line `ci: N passed, N failed`.
 
 Other targets:
