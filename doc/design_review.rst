@@ -311,7 +311,7 @@ and releases 1.1 and 1.2. "Passed" below means the development run of record 22.
        must carry the 1.2 cases. The README says how releases 1.1 and 1.2 are rebuilt,
        that their sign-off records (16 and 20) stand, and that such a rebuild reports the
        bench as changed.
-     - README, "Release 1.2"
+     - README, "Earlier releases"; "Baltoro-PHS releases"
      - stated
    * - P2
      - The clock-tree stage reads the functional SDC with ``scan_en`` free and repairs

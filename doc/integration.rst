@@ -55,6 +55,12 @@ the scripts.
    * - ``reports/signoff_report.json``
      - the sign-off report of the run, with its verdict, figures and every check's items
 
+The views of release 1.3 are those that its release run wrote (commit 9023216, record 23)
+from ``build/flow/6_final.odb``, and a checkout of that commit rebuilds them. Release 1.3
+keeps release 1.2's ports, pin order, outline, supplies and behaviour, spill-off included.
+Its cells, placement, wiring and scan chains are new, so its views replace release 1.2's
+in full, and the timing models and parasitics must be read again at the chip level.
+
 Each timing model is written in an OpenROAD session that has only its own corner loaded.
 With several corners loaded, the fast model takes the slow clock-to-output and hides hold
 misses at the chip level. The models are written without the SDC's driving cells, which
@@ -294,9 +300,7 @@ after ``apb_pready`` follows the new one.
 Release 1.2 made this change in metal only on release 1.1's routed database, with 41
 spares and 76 nets routed again on M1 to M4. Its views were written by its release run
 (commit f4abf09, record 20) from ``build/eco/spill_off/flow/6_final.odb``, and a checkout
-of that commit rebuilds them. From release 1.3 the change is part of the RTL and the
-whole block is built again, so release 1.3's cells, placement and wiring differ from
-release 1.2's everywhere, and its views replace release 1.2's in full.
+of that commit rebuilds them. From release 1.3 the change is part of the RTL.
 
 Estimates
 ---------

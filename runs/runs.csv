@@ -26,3 +26,4 @@ run,record,num_cores,stage_reached,wns_ps,tns_ns,hold_ps,overflow,drc,cell_area_
 25,19_release_run_1_2.rst,32,make signoff from a clean clone,20.7,0.0,10.0,0,0,6956.7,50320,first release 1.2 run at b03accc: SIGNOFF PASS for both configurations and every own script passed; exit 2 because make handoff of release 1.1 stopped on a race of the two halves over a content stamp (fixed in bc4d4c2)
 26,20_release_1_2.rst,32,make signoff from a clean clone,20.7,0.0,10.0,0,0,6956.7,50320,release 1.2 run at f4abf09: exit 0 in 7324 s; SIGNOFF PASS for both configurations with their record checks; every own script passed; both final DEFs equal to records 18 and 19
 27,22_release_1_3_development.rst,32,flow to GDS and sign-off with --record,20.2,0.0,10.5,0,0,6681.2,47887,release 1.3 in the development build at e6a00a4: spill-off in the RTL; macro clocks gated by their enables; chains by leaf in the tree stage; SIGNOFF PASS (28 passed); workload power 68.7 mW (114.8 in release 1.1); scan-link hold buffers 470 (2977)
+28,23_release_1_3.rst,32,make signoff from a clean clone,20.2,0.0,10.5,0,0,6681.2,47887,release 1.3 run at 9023216: exit 0 in 6270 s; SIGNOFF PASS (29 passed) with the record check 18 of 18 against record 22's rows; every own script passed; final DEF and every netlist byte-equal to record 22's
