@@ -464,11 +464,13 @@ module baltoro_phs
     .count_inc(count_inc)
   );
 
-  // Ready and valid outputs fall with the reset at once
-  assign in_ready = in_ready_q && clk_rst_n_async;
-  assign cmp_ready = cmp_ready_q && clk_rst_n_async;
-  assign dsp_valid = dsp_valid_q && clk_rst_n_async;
-  assign apb_pready = apb_pready_q && apb_rst_n_async;
+  // Ready and valid outputs fall with the reset at once and stay low until the synchronous
+  // reset has cleared their flops. A pulse with no clock edge inside releases the first
+  // synchronizer flops before the retimed reset has acted, so both terms are needed.
+  assign in_ready = in_ready_q && clk_rst_n_async && !clk_rst;
+  assign cmp_ready = cmp_ready_q && clk_rst_n_async && !clk_rst;
+  assign dsp_valid = dsp_valid_q && clk_rst_n_async && !clk_rst;
+  assign apb_pready = apb_pready_q && apb_rst_n_async && !apb_rst;
 
   // Scan chains are stitched after synthesis
   assign scan_out = 8'b0;

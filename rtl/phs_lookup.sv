@@ -139,7 +139,9 @@ module phs_lookup
     end
   end
 
-  assign desc_aged = desc_wait >= age;
+  // The event register holds two entries, so after two cycles at the head a descriptor has
+  // let every event accepted before it go first, whatever THRESH.age says
+  assign desc_aged = desc_wait >= age && desc_wait >= 5'd2;
 
   // Arbiter
   logic credit_ok;
@@ -217,11 +219,15 @@ module phs_lookup
     end
   end
 
+  // Tags of the two slots ahead
+  logic [16:0] compare_tag;
+  logic [16:0] result_tag;
+
   always_comb begin
     read_same_set[0] = read_slot.set == compare_slot.set;
-    read_same_tag[0] = read_slot.id[23:7] == compare_slot.id[23:7];
+    read_same_tag[0] = read_slot.id[23:7] == compare_tag;
     read_same_set[1] = read_slot.set == result.slot.set;
-    read_same_tag[1] = read_slot.id[23:7] == result.slot.id[23:7];
+    read_same_tag[1] = read_slot.id[23:7] == result_tag;
     read_same_set[2] = read_slot.set == writeback.set;
     read_same_tag[2] = read_slot.id[23:7] == writeback.word.tag;
     read_same_set[3] = read_slot.set == delayed[1].set;
@@ -379,6 +385,26 @@ module phs_lookup
     result_next.ways_releasing = release_ways;
     result_next.previous_same_tag = compare_same_tag[0];
   end
+
+  // A fetch carries no message ID, so the tag of the context word that it read stands in.
+  // A fetch picks its way by handle, which keeps the tag compare of the macro words out of
+  // this path.
+  logic [16:0] fetch_tag;
+
+  always_comb begin
+    fetch_tag = '0;
+    for (int way = 0; way < 4; way++) begin
+      if (compare_slot.way[way]) begin
+        fetch_tag = fetch_tag | way_word[way].tag;
+      end
+    end
+    if (forward) begin
+      fetch_tag = forward_word.tag;
+    end
+  end
+
+  assign compare_tag = compare_slot.source == SOURCE_FETCH ? fetch_tag : compare_slot.id[23:7];
+  assign result_tag = result.slot.source == SOURCE_FETCH ? result.word.tag : result.slot.id[23:7];
 
   assign upcoming_descriptor = !by_handle;
   assign upcoming_way = compare_slot.way;

@@ -202,18 +202,22 @@ module phs_regs #(
     end
   end
 
-  // Acknowledge and verdict
+  // Acknowledge
   always_ff @(posedge clk) begin
     if (rst) begin
       acc_done <= 1'b0;
-      acc_error <= 1'b0;
-      acc_rdata <= '0;
     end else begin
       acc_done <= (access_pending && !(applied && hit_ht_write)) || (ht_wr_req && ht_wr_done);
-      if (access_pending) begin
-        acc_error <= refused;
-        acc_rdata <= (access_write || refused || !init_done) ? '0 : read_value;
-      end
+    end
+  end
+
+  // Verdict and read data have no reset. The APB side may already hold the acknowledge in
+  // its synchronizer when rst_n falls, and then it takes these registers, so they change
+  // only when an access is decided.
+  always_ff @(posedge clk) begin
+    if (access_pending && !rst) begin
+      acc_error <= refused;
+      acc_rdata <= (access_write || refused || !init_done) ? '0 : read_value;
     end
   end
 
