@@ -106,15 +106,20 @@ inside the block on its own clock. What a reset of one domain alone does at the 
    * - ``rst_n`` alone
      - ``in_ready``, ``cmp_ready`` and ``dsp_valid`` fall with the reset, before any clock
        edge, and stay low through the 128-cycle initialization sweep after it rises. An APB
-       access during the reset or the sweep completes at once with ``apb_pslverr`` and no
-       effect, except a ``STATUS`` read. ``in_ready`` stays low after the sweep until
-       software sets ``CTRL.enable``.
+       access during the reset or the sweep ends with ``apb_pslverr`` within three
+       ``apb_clk`` cycles of its setup phase and has no effect, except a ``STATUS`` read.
+       An access in flight when the reset falls ends with ``apb_pslverr``, or normally with
+       the answer that came before the reset. ``in_ready`` stays low after the sweep until
+       software sets ``CTRL.enable``, and software polls ``STATUS.ready`` for the sweep's
+       end.
    * - ``apb_rst_n`` alone
-     - ``apb_pready`` is low during the reset. An access in flight is dropped on the bus;
-       the ``clk`` domain keeps running, keeps its configuration and keeps moving
-       descriptors and dispatches.
+     - ``apb_pready`` is low during the reset and for four ``apb_clk`` edges after it.
+       An access in flight is dropped on the bus. The ``clk`` domain keeps running, keeps
+       its configuration and keeps moving descriptors and dispatches.
 
-No port accepts a transfer while the logic behind it is in reset. In functional use the
+A pulse of any length resets its domain, whether or not the domain's clock runs while it
+is low, so the chip may release both resets before its clocks start. No port accepts a
+transfer while the logic behind it is in reset. In functional use the
 chip holds ``test_mode`` and ``scan_en`` at 0. In scan shift both are 1, both resets are
 held at 1 and both clock pins carry the 100 MHz shift clock.
 
@@ -210,7 +215,7 @@ on 3 mW for each 1R1W macro and 4 mW for the handler table.
 Scan and clock gating
 ---------------------
 
-Every flop except the four reset synchronizer flops is a scan flop. There are eight
+Every flop except the eight flops of the two reset synchronizers is a scan flop. There are eight
 chains, ``scan_in[i]`` to ``scan_out[i]``: chains 0 to 6 hold the ``clk`` flops and chain 7
 the ``apb_clk`` flops, so each chain stays in one clock domain and needs no lockup latch.
 The chip's scan fabric may treat the chains as independent. A bit that enters
@@ -291,7 +296,7 @@ Spilling off
 
 From release 1.2, ``THRESH.spill`` = 0 turns spilling off. Every payload and completion
 then goes to the least-loaded core of its message's preferred cluster, however loaded,
-and a core that reaches 63 counts in ``LOAD_ERR``. Values 1 to 63 and the reset value of 8
+and a dispatch decided for a core already at 63 counts in ``LOAD_ERR``. Values 1 to 63 and the reset value of 8
 behave as before. Software that must run on releases 1.1 and earlier too must not write
 0, since those releases spill every payload and completion at 0. A pick made while a
 ``THRESH`` write is in progress follows either the old or the new value, and every pick

@@ -316,7 +316,8 @@ The outstanding count is the number of the message's accepted payloads whose han
 not ended, held ones included. A held payload is released in order once the header is
 done. A held completion is released once the header is done and the count is zero, so the
 completion handler always runs alone and last. The handler-done of the completion handler
-frees the context. A message ID may be used again only after the done event of the
+frees the context. A message has at most 8,191 payloads accepted and not ended, held
+ones included. A message ID may be used again only after the done event of the
 earlier message's completion handler has been accepted. A header that still meets the
 earlier context is counted in ``PROTO_ERR``, and the payloads and completion that follow
 it join the earlier message, which the block cannot detect.
@@ -360,16 +361,18 @@ Cores
 ``NUM_CORES`` is a multiple of 8 from 32 to 64, fixed when the block is built and read
 from ``ID[7:0]``. There are ``NUM_CORES`` cores in eight clusters of ``NUM_CORES / 8`` cores each; core
 ``c`` is in cluster ``c / (NUM_CORES / 8)``. The load of a core is the number of handlers
-dispatched to it and not yet ended, six bits, saturating at 63 and at 0, each saturation
-counted in ``LOAD_ERR``. The load of a cluster is the sum of its cores' loads.
+dispatched to it and not yet ended, six bits. A dispatch decided for a core already at 63,
+and a free of a core at 0, leave the load unchanged and count one each in ``LOAD_ERR``,
+unless a dispatch and a free of that core meet in the same cycle. The load of a cluster is
+the sum of its cores' loads.
 
 - A header takes the least-loaded core of the least-loaded cluster.
 - A payload or completion takes the least-loaded core of its message's preferred
   cluster, unless that core's load is at or above ``THRESH.spill``; it then takes the
   least-loaded core of the least-loaded cluster.
 - With ``THRESH.spill`` at 0, spilling is off. Every payload and completion takes the
-  least-loaded core of its message's preferred cluster, whatever its load, and a core
-  that saturates at 63 counts in ``LOAD_ERR`` as at any other threshold. Release 1.2
+  least-loaded core of its message's preferred cluster, whatever its load, and a
+  dispatch to a core at 63 counts in ``LOAD_ERR`` as at any other threshold. Release 1.2
   brings this rule. In releases 1.1 and earlier a threshold of 0 spills every payload
   and completion, because every load is at least 0.
 - Ties go to the lowest index.
@@ -389,16 +392,19 @@ Throughput and latency
 ~~~~~~~~~~~~~~~~~~~~~~
 
 One event, descriptor or completion, enters the pipeline per cycle. Completion events
-take precedence over descriptors, and a descriptor that has waited ``THRESH.age`` cycles
-takes the next slot. The context fetch of a release request that found the request queue
+take precedence over descriptors. A descriptor that has waited at the head of the input
+register for ``THRESH.age`` cycles, and for at least two, takes the next slot ahead of
+them, so ages 0, 1 and 2 act alike. The event input register holds two entries, so a
+completion event always enters ahead of every descriptor accepted at the same edge or
+later, at any age. The context fetch of a release request that found the request queue
 full ranks after completion events and before descriptors. Replays of held descriptors take no input slot. A payload whose
 header is done, with an idle core and no other traffic, shows ``dsp_valid`` seven cycles
 after the edge at which it was accepted.
 
-A descriptor is accepted only while a dispatch-queue credit and two pending-store entries
-can be reserved for it, so ``in_ready`` falls when the fabric stops taking dispatches or
-the pending store is full. After ``dsp_ready`` falls, at most ten more descriptors are
-accepted: eight for the dispatch credits and two in the input register. The pending
+A descriptor leaves the two-entry input register only while a dispatch-queue credit and
+two pending-store entries can be reserved for it, so ``in_ready`` falls once that register
+is full, when the fabric stops taking dispatches or the pending store is full. After
+``dsp_ready`` falls, at most ten more descriptors are accepted: eight for the dispatch credits and two in the input register. The pending
 store has 1,023 entries (entry 0 is never used). A message with held payloads also keeps
 one entry as the tail of its list until its completion is written into it.
 Admission counts the free entries that a pool of 16 holds ready, so ``in_ready`` can also
@@ -429,7 +435,9 @@ effect.
    * - 0x004
      - ``STATUS``
      - RO
-     - [0] ready (the initialization sweep has ended), [1] idle (no event in the
+     - [0] ready (the initialization sweep has ended; the APB side sees the sweep end up
+       to three ``apb_clk`` cycles after ``cmp_ready`` rises, so software polls
+       ``STATUS.ready``), [1] idle (no event in the
        pipeline, no descriptor held, no release waiting, dispatch queue empty; the tail
        entry that a list keeps after its release does not count), [2] enable,
        [25:16] number of valid contexts
@@ -444,8 +452,8 @@ effect.
    * - 0x010
      - ``HT_WRITE``
      - RW
-     - [5:0] entry; a write copies ``HT_DATA0`` to ``HT_DATA7`` into that entry. Reads
-       return the last entry written
+     - [5:0] entry, reset 0; a write copies ``HT_DATA0`` to ``HT_DATA7`` into that entry.
+       Reads return the last entry written
    * - 0x020 + 4k
      - ``HT_DATAk``
      - RW
@@ -497,7 +505,7 @@ effect.
    * - 0x068
      - ``LOAD_ERR``
      - RO
-     - load saturations
+     - dispatches decided for a core at 63 and frees of a core at 0
    * - 0x0FC
      - ``ID``
      - RO
@@ -552,8 +560,9 @@ Where requests meet
      - The appended descriptor is released after every entry ahead of it, in arrival
        order, by the same release.
    * - A completion event that frees a context, and a header for the same set
-     - In pipeline order. A header that enters after the freeing event may take the freed
-       way; one that enters before sees the way taken.
+     - In pipeline order. A header accepted at the same edge as the freeing event or later
+       enters after it at any ``THRESH.age`` and may take the freed way; one that enters
+       before sees the way taken.
    * - An increment and a decrement of one core's load in one cycle
      - Both take effect; the load is unchanged.
    * - An APB handler-table write and a dispatch read of the same entry
@@ -564,7 +573,9 @@ Where requests meet
    * - A hash-seed write while a context is valid
      - Refused with ``apb_pslverr``; the seed keeps its value.
    * - A completion event and a descriptor offered in the same cycle
-     - The event enters first, unless the descriptor has waited ``THRESH.age`` cycles.
+     - The event enters first. A descriptor that has waited at the head of the input
+       register for ``THRESH.age`` cycles, and for at least two, enters ahead of the
+       events accepted after it.
    * - A ``THRESH`` write and a pick
      - Each pick follows exactly one value of ``THRESH.spill``, the one in force in the
        cycle before its dispatch is decided. The new value is
@@ -580,20 +591,26 @@ reset is taken asynchronously and released on its own clock through a synchroniz
 
 With ``rst_n`` low, the pipeline, contexts, pending store, loads, dispatch queue,
 counters and registers return to their defaults, and ``in_ready``, ``cmp_ready`` and
-``dsp_valid`` are low from the moment the reset falls. After ``rst_n`` rises, an
-initialization sweep of 128 cycles marks every context invalid. The ports stay not ready
+``dsp_valid`` are low from the moment the reset falls until the synchronous reset has
+cleared the logic behind them, four ``clk`` edges after ``rst_n`` rises. After ``rst_n``
+rises, an initialization sweep of 128 cycles marks every context invalid. The ports stay not ready
 until it has ended. ``CTRL.enable`` is then 0, so ``cmp_ready`` rises and ``in_ready``
 stays low until software sets enable. The handler table keeps its contents. An APB access
-during the reset or the sweep ends at once with ``apb_pslverr`` and has no effect, except
-a read of ``STATUS``, which returns 0 and no error.
+during the reset or the sweep ends with ``apb_pslverr`` within three ``apb_clk`` cycles of
+its setup phase and has no effect, except a read of ``STATUS``, which returns 0 and no
+error. An access in flight when ``rst_n`` falls ends with ``apb_pslverr``, or normally
+with the ``clk`` side's answer if that came before the reset.
 
-With ``apb_rst_n`` low, only the APB bus interface is reset and ``apb_pready`` is low.
-The ``clk`` domain keeps its registers and keeps running. An access in flight when
-``apb_rst_n`` falls is not completed on the bus. A write that the ``clk`` domain had
-already applied keeps its effect, and one that it had not reached is never applied.
+With ``apb_rst_n`` low, only the APB bus interface is reset, and ``apb_pready`` is low
+until four ``apb_clk`` edges after the reset rises. The ``clk`` domain keeps its registers
+and keeps running. An access in flight when ``apb_rst_n`` falls is not completed on the
+bus. A write that the ``clk`` domain had already applied keeps its effect, and one that
+it had not reached is never applied. A handler-table write that the ``clk`` domain has
+taken is performed even if ``apb_rst_n`` falls first.
 
-After either reset ends, an access in the first ``apb_clk`` cycle is served normally. After
-``rst_n`` that first access still falls in the 128-cycle sweep, so it ends with
+A pulse of any length resets its domain, whether or not the domain's clock runs while
+it is low. After either reset ends, an access in the first ``apb_clk`` cycle is served
+normally. After ``rst_n`` that first access still falls in the 128-cycle sweep, so it ends with
 ``apb_pslverr`` (a ``STATUS`` read returns 0 without error). No port accepts a transfer
 while the logic behind it is in reset.
 

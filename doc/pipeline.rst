@@ -57,7 +57,9 @@ over and enable set, and ``cmp_ready`` needs only the sweep to be over.
 
 The arbiter grants one slot per cycle in this order:
 
-1. a descriptor that has waited ``THRESH.age`` cycles at the head of its register,
+1. a descriptor that has waited at the head of its register for ``THRESH.age`` cycles and
+   for at least two, so that every event accepted before it has gone first (the event
+   register holds two),
 2. a completion event,
 3. a fetch of an overflowed release request,
 4. a descriptor.
@@ -109,7 +111,11 @@ closer ones are forwarded.
 
 Stage 1 compares the event's set and tag with those of the four events ahead and registers
 the results, so the compare stage needs only the way and the write flag of each forwarding
-source. Two tests are used. A descriptor takes the youngest written update with its own set
+source. The tag of an event three or four ahead is that of its written word. One or two
+ahead, it is the message ID's tag of a descriptor or a completion event, and for a fetch,
+which carries no message ID, the tag of the context word that the fetch read (the word
+selected by its handle at compare, or the compare result one stage later). Two tests are
+used. A descriptor takes the youngest written update with its own set
 and tag, which is the same message. A completion event or a fetch takes the youngest written
 update of its own set and way. In both cases every way of the set that any of the three
 sources wrote is marked stale: its macro word no longer counts for the tag compare, and its

@@ -47,11 +47,15 @@ request and acknowledge with a two-flop synchronizer each way. Every crossing pa
 bounded by ``set_max_delay`` of one ``clk`` period.
 
 Each domain has its own reset synchronizer. Two flops are cleared asynchronously by the
-reset port and released on the domain's clock. Their output falls at once with the reset
-and gates only the ready and valid outputs, so no port accepts a transfer while the logic
-behind it is in reset. Two more flops retime that output before it drives any synchronous
-reset, so both the assertion and the release of every synchronous reset happen at a clock
-edge and are timed. ASAP7 has no scan flop with an asynchronous reset, which is why all
+reset port and released on the domain's clock. Two more flops retime their output before
+it drives any synchronous reset, so both the assertion and the release of every
+synchronous reset happen at a clock edge and are timed. The ready and valid outputs are
+gated by both outputs. The first falls at once with the reset, and the retimed one holds
+the gate closed until the synchronous reset has cleared the port's flops. A pulse that
+holds no clock edge, or a release before the clock starts, ends the first output two
+edges before the synchronous reset has acted, so the first output alone would open the
+ports on stale flops. So no port accepts a transfer while the logic behind it is in
+reset. ASAP7 has no scan flop with an asynchronous reset, which is why all
 other flops are reset synchronously. In ``test_mode`` both synchronizer outputs follow the
 reset port, so the reset stays controllable during scan.
 
@@ -60,7 +64,7 @@ short, ``rst_n`` alone returns the whole ``clk`` domain to its defaults (context
 store, loads, dispatch queue, registers and counters) but keeps the handler table. A
 sweep of 128 cycles then marks the 512 contexts invalid, with the ports held not ready,
 and the block comes out of it with enable at 0. APB accesses during the reset and the
-sweep end at once with an error, except a read of ``STATUS``. Completion events are
+sweep end with an error within three ``apb_clk`` cycles, except a read of ``STATUS``. Completion events are
 discarded while enable is 0, and software sets enable only after the handlers started
 before the reset have drained, so a late event can never match a re-allocated context.
 ``apb_rst_n`` alone resets only the APB bus interface while the ``clk`` domain keeps its
@@ -184,10 +188,11 @@ The context table is indexed by set (seven bits) and has four ways. The set is
 ``ID[6:0]`` XOR a seeded fold of ``ID[23:7]``, and the tag is ``ID[23:7]``. Because the
 fold depends only on the tag and the seed, ``ID[6:0]`` is recovered from the set and the
 tag, and the context stores only 17 tag bits. That leaves room for a 13-bit outstanding
-count. The count covers held and running payloads, so it is bounded by the pending store
-(1,024 entries) plus the total load of 64 cores of at most 63 handlers each (4,032). The
-bound 1,024 + 4,032 = 5,056 exceeds 4,096 and stays below 8,192, so 13 bits are needed
-and enough.
+count. The count covers held and running payloads, and the interface limits a message to
+8,191 of them, which 13 bits hold. The limit sits well above what one message can use
+while loads stay below saturation: a full pending store (1,024 entries) and 64 cores each
+running 63 of its handlers (4,032) come to 5,056, which already exceeds 4,096, so 12 bits
+would not be enough.
 
 .. list-table:: Context word (64 bits)
    :header-rows: 1
