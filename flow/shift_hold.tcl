@@ -15,8 +15,21 @@ set ::clock_tree_built 1
 read_sdc sdc/baltoro_phs_shift.sdc
 timing_summary shift
 
-# The functional mode cuts the hold checks of the reset pins; here they reach the reset synchronizers
+# The functional mode cuts the hold checks of the reset pins; here they reach the reset synchronizers.
+# repair_timing cannot put a buffer in front of a dont_touch cell and stops (RSZ-3009), and a spare
+# flop's scan-enable pin can share the scan_en net with registers that need hold buffers there, so
+# the spares are released for the repair and held again after it. Hold repair only adds buffers.
+set held_spares {}
+foreach inst [[ord::get_db_block] getInsts] {
+    if {[$inst isDoNotTouch] && [string match spare_* [$inst getName]]} {
+        lappend held_spares $inst
+        $inst setDoNotTouch 0
+    }
+}
 repair_timing -hold -hold_margin 10
+foreach inst $held_spares {
+    $inst setDoNotTouch 1
+}
 global_connect
 detailed_placement
 check_placement -verbose
