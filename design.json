@@ -15,11 +15,11 @@
                          "+test=r2_order,s1_no_payload,r10_handler_entry,consecutive,table_update",
                          "+test=r3_append_race,r4_deep_count,s4_overflow,overflow_bits,pending_full,dispatch_stop",
                          "+test=r5_back_to_back,s2_cluster,s3_keep,pick_backup,load_saturation,spill_off,spill_write",
-                         "+test=full_set,protocol_errors",
-                         "+test=r8_random_ready,r8_reset_offer",
-                         "+test=r6_core_reset,s5_reset_drain,s6_reset_write",
-                         "+test=r6_apb_reset",
-                         "+test=r7_seed,registers,age",
+                         "+test=full_set,protocol_errors,parked_fetch",
+                         "+test=r8_random_ready,r8_reset_offer,read_at_reset",
+                         "+test=r6_core_reset,s5_reset_drain,s6_reset_write,reset_pulse,stopped_clock_reset",
+                         "+test=r6_apb_reset,apb_reset_pulse",
+                         "+test=r7_seed,registers,age,reuse_age_zero,reuse_age_one",
                          "+test=notice_holds_finish,stall_on_write,release_gap,forward_edge_6,software_waits,release_neighbour"]},
   "spec": "doc/plan.rst",
   "model": "tb/phs_model.sv",

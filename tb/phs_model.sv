@@ -350,7 +350,8 @@ package phs_model_pkg;
       return by_id[id][$];
     endfunction
 
-    // 0 freed, 1 live, 2 cannot be told from the ports
+    // 0 freed, 1 live, 2 cannot be told from the ports. A descriptor never enters the
+    // pipeline ahead of an event accepted at the same edge or earlier, at any THRESH.age.
     function int context_state(phs_message m, longint cycle);
       if (m == null) begin
         return 0;
@@ -358,7 +359,7 @@ package phs_model_pkg;
       if (!m.freed || m.freed_at > cycle + late_window()) begin
         return 1;
       end
-      if (m.freed_at < cycle - SETTLED_CYCLES) begin
+      if (m.freed_at <= cycle) begin
         return 0;
       end
       return 2;

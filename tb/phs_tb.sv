@@ -16,6 +16,7 @@ module phs_tb;
   // Clocks and ports
 
   real period_ns;
+  bit clocks_stopped;
   logic clk;
   logic apb_clk;
   logic rst_n;
@@ -108,14 +109,20 @@ module phs_tb;
       period_ns = 1.2;
     end
     clk = 1'b0;
-    forever #(period_ns / 2.0) clk = ~clk;
+    forever begin
+      #(period_ns / 2.0);
+      if (clk || !clocks_stopped) clk = ~clk;
+    end
   end
 
   // apb_clk starts off a clk edge so that the two clocks drift against each other
   initial begin
     apb_clk = 1'b0;
     #3.7;
-    forever #5.0 apb_clk = ~apb_clk;
+    forever begin
+      #5.0;
+      if (apb_clk || !clocks_stopped) apb_clk = ~apb_clk;
+    end
   end
 
   // Watchdog
@@ -189,12 +196,27 @@ module phs_tb;
   bit [63:0] dsp_hold_handler;
   bit [63:0] dsp_hold_window;
 
-  // Reset and sweep tracking
+  // Reset and sweep tracking. A fall is also noted between edges, so that a pulse that no
+  // clock edge sees still opens a window in which no port may transfer.
   bit reset_seen;
   bit reset_recent;
   longint reset_rise;
   bit sweep_watch;
   longint sweep_cycles;
+  bit reset_fell;
+  bit reset_window;
+  int edges_after_rise;
+  bit apb_reset_fell;
+  bit apb_reset_window;
+  int apb_edges_after_rise;
+
+  // A descriptor offered together with a given event
+  bit follow_armed;
+  bit follow_offered;
+  bit follow_now;
+  bit [47:0] follow_event;
+  bit [127:0] follow_desc;
+  longint follow_event_cycle;
 
   // Latency probe
   bit [127:0] probe_desc;
@@ -272,11 +294,30 @@ module phs_tb;
       end
       reset_seen = 1;
       reset_recent = 1;
-    end else if (reset_seen) begin
+    end else if (reset_seen || reset_fell) begin
       reset_seen = 0;
       reset_rise = cycle;
       sweep_watch = 1;
     end
+
+    // no transfer from the fall of rst_n to the end of the sweep
+    if (!rst_n) begin
+      reset_window = 1;
+      edges_after_rise = 0;
+    end else if (reset_fell) begin
+      reset_window = 1;
+      edges_after_rise = 1;
+    end else if (reset_window) begin
+      edges_after_rise++;
+    end
+    reset_fell = 0;
+    if (reset_window && edges_after_rise > 128) reset_window = 0;
+    if (reset_window && ((in_valid && in_ready) || (cmp_valid && cmp_ready) || (dsp_valid && dsp_ready))) begin
+      fail($sformatf("transfer at the clk edge %0d after rst_n rose, while the logic behind the port is in reset (in %b%b, cmp %b%b, dsp %b%b)",
+                     edges_after_rise, in_valid, in_ready, cmp_valid, cmp_ready, dsp_valid, dsp_ready));
+    end
+
+    if (!test_mode && cycle > 2 && scan_out !== 8'h00) fail($sformatf("scan_out is %h in functional use", scan_out));
 
     if (sweep_watch && rst_n && (cmp_ready || in_ready)) begin
       sweep_cycles = cycle - reset_rise;
@@ -288,6 +329,32 @@ module phs_tb;
 
     if (rst_n && in_ready && !model.enable && !model.enable_changing) begin
       fail("in_ready high while CTRL.enable is 0");
+    end
+
+    // The follow descriptor is offered from the first edge at which its event is offered, so
+    // that both can be accepted at the same edge, but never before the event
+    if (follow_armed && cmp_valid && cmp_event == follow_event) begin
+      if (!follow_offered) follow_now = 1;
+      follow_offered = 1;
+      if (cmp_ready) begin
+        follow_armed = 0;
+        follow_event_cycle = cycle;
+      end
+    end
+    if (follow_armed && in_valid && in_ready && in_desc == follow_desc) begin
+      fail("bench error: a follow descriptor was accepted before its event");
+    end
+
+    // completion input first, since an event accepted at an edge enters ahead of the
+    // descriptor accepted at the same edge
+    if (cmp_valid && cmp_ready) begin
+      model.event_in(cmp_event, cycle);
+      transfers_cmp++;
+      last_activity = cycle;
+      if (cmp_queue.size() > 0) begin
+        void'(cmp_queue.pop_front());
+      end
+      offering_event = 0;
     end
 
     // descriptor input
@@ -305,17 +372,6 @@ module phs_tb;
         void'(source_after.pop_front());
       end
       offering_desc = 0;
-    end
-
-    // completion input
-    if (cmp_valid && cmp_ready) begin
-      model.event_in(cmp_event, cycle);
-      transfers_cmp++;
-      last_activity = cycle;
-      if (cmp_queue.size() > 0) begin
-        void'(cmp_queue.pop_front());
-      end
-      offering_event = 0;
     end
 
     // dispatch output
@@ -378,6 +434,11 @@ module phs_tb;
     end
 
     // next offers; an offer stays up until it is taken
+    if (follow_now) begin
+      source_desc.insert(offering_desc ? 1 : 0, follow_desc);
+      source_after.insert(offering_desc ? 1 : 0, 0);
+      follow_now = 0;
+    end
     if (offering_desc || (source_desc.size() > 0 && source_after[0] <= cycle + 1)) begin
       in_valid <= 1'b1;
       in_desc <= source_desc[0];
@@ -403,6 +464,8 @@ module phs_tb;
 
   // The gate on ready and valid acts as soon as rst_n falls
   always @(negedge rst_n) begin
+    reset_fell = 1;
+    reset_recent = 1;
     #0.01;
     if (!rst_n && (in_ready || cmp_ready || dsp_valid)) begin
       fail("in_ready, cmp_ready or dsp_valid still high just after rst_n fell");
@@ -410,12 +473,29 @@ module phs_tb;
   end
 
   always @(negedge apb_rst_n) begin
+    apb_reset_fell = 1;
     #0.01;
     if (!apb_rst_n && apb_pready) fail("apb_pready high just after apb_rst_n fell");
   end
 
+  // apb_pready stays low until four apb_clk edges after apb_rst_n rises
   always @(posedge apb_clk) begin
     if (!apb_rst_n && apb_pready && $realtime > 20.0) fail("apb_pready high while apb_rst_n is low");
+    if (!apb_rst_n) begin
+      apb_reset_window = 1;
+      apb_edges_after_rise = 0;
+    end else if (apb_reset_fell) begin
+      apb_reset_window = 1;
+      apb_edges_after_rise = 1;
+    end else if (apb_reset_window) begin
+      apb_edges_after_rise++;
+    end
+    apb_reset_fell = 0;
+    if (apb_reset_window && apb_edges_after_rise > 4) apb_reset_window = 0;
+    if (apb_reset_window && apb_pready && $realtime > 20.0) begin
+      fail($sformatf("apb_pready high at the apb_clk edge %0d after apb_rst_n rose, while the APB interface is in reset",
+                     apb_edges_after_rise));
+    end
   end
 
   // Descriptors
@@ -781,6 +861,8 @@ module phs_tb;
     ready_percent = 100;
     cmp_paused = 0;
     probe_armed = 0;
+    follow_armed = 0;
+    follow_now = 0;
   endfunction
 
   task automatic power_up_work(int entries);
@@ -2785,6 +2867,373 @@ module phs_tb;
     check_drained("spill_write");
   endtask
 
+  // A header of a reused ID offered right behind the handler-done that frees its context,
+  // with payloads of an unknown ID on most cycles. With 'events' set, reserved-type events
+  // are offered on every cycle too, so that the freeing done waits second in the event
+  // register while aged descriptors take slots.
+  task automatic reuse_after_free(string what, int age, bit events, int reuses);
+    bit [23:0] id;
+    bit [23:0] junk;
+    bit [47:0] done;
+    bit [31:0] errors;
+    longint start;
+    int header;
+    power_up();
+    time_header = 20;
+    time_payload = 20;
+    time_completion = 10;
+    enable_block();
+    reg_write(THRESH, 32'h0000_0008 | (32'(age) << 8));
+    id = 24'h5e0001;
+    junk = 24'h5e0f00;
+    send_header(id, 1);
+    wait_dispatch(id, KIND_HEADER, 0, 200, what);
+    wait_idle(40, 2000, what);
+    for (int reuse = 0; reuse < reuses; reuse++) begin
+      hold_completion[id] = 1;
+      send_completion(id);
+      wait_dispatch(id, KIND_COMPLETION, reuse, 200, what);
+      hold_completion.delete(id);
+      done = held_events[0];
+      forget_held(id, KIND_COMPLETION);
+
+      // junk on nine cycles in ten, or on every other cycle beside the event stream, and the
+      // freeing done at a varying place
+      start = cycle + 2;
+      for (int step = 0; step < 80; step++) begin
+        if (events ? step % 2 == 0 : (step + reuse) % 10 != 9) send_payload(junk, start + step);
+      end
+      if (events) begin
+        for (int index = 0; index < 60; index++) begin
+          if (index == 12 + reuse % 4) push_event(done);
+          push_event(event_word(3, 0, 9'd0, 24'd0, 1'b0));
+        end
+      end else begin
+        schedule_event(done, start + 10 + reuse % 4);
+      end
+      follow_event = done;
+      follow_desc = header_desc(id, 1);
+      follow_offered = 0;
+      follow_armed = 1;
+      wait_idle(40, 4000, what);
+      if (follow_armed) fail($sformatf("%s: the freeing handler-done was never taken", what));
+
+      header = find_dispatch(id, KIND_HEADER, reuse + 1);
+      if (header < 0) begin
+        reg_read(COUNTER_BASE + 4 * PROTO_ERR, errors);
+        fail($sformatf("%s: THRESH.age %0d, reuse %0d: header of %h accepted at cycle %0d, %0d cycles after its freeing handler-done, was never dispatched (PROTO_ERR %0d)",
+                       what, age, reuse, id, accepted_at(follow_desc), accepted_at(follow_desc) - follow_event_cycle, errors));
+      end
+    end
+    send_completion(id);
+    check_drained(what);
+  endtask
+
+  task automatic test_reuse_age_zero();
+    reuse_after_free("reuse_age_zero", 0, 0, 12);
+  endtask
+
+  task automatic test_reuse_age_one();
+    reuse_after_free("reuse_age_one", 1, 1, 12);
+  endtask
+
+  // Release requests wait in the overflow vector while the dispatch is stopped. Once it runs
+  // again, requests to the parked list k fill every third slot, at each of the three phases,
+  // so that one of them enters one or two slots behind the fetch of k's request and the
+  // slots around it belong to other messages. kind 0: payloads of k, 1: payloads of B,
+  // which shares k's set and has ID[23:7] at 0, 2: completions of k, 3: headers of k,
+  // 4: header-dones of k
+  task automatic test_parked_fetch();
+    bit [23:0] ids[24];
+    bit [23:0] other;
+    bit [23:0] junk;
+    int target;
+    int probes;
+    int header;
+    longint start;
+    power_up();
+    time_header = 20;
+    time_payload = 20;
+    time_completion = 10;
+    enable_block();
+    target = 10;
+    probes = 16;
+    junk = 24'h5e0f00;
+    for (int trial = 0; trial < 15; trial++) begin
+      int kind;
+      int phase;
+      kind = trial / 3;
+      phase = trial % 3;
+      for (int message = 0; message < 24; message++) begin
+        ids[message] = id_for_set(17'h06000 + 17'(32 * kind + message), 7'(24 * kind + message), 17'd0);
+        hold_header[ids[message]] = 1;
+        hold_payload[ids[message]] = 1;
+        send_header(ids[message], message % 4);
+        send_payload(ids[message]);
+        send_payload(ids[message]);
+      end
+      other = id_for_set(17'd0, 7'(24 * kind + target), 17'd0);
+      if (kind == 1) begin
+        hold_payload[other] = 1;
+        send_header(other, 2);
+      end
+      wait_idle(40, 4000, "parked_fetch held");
+
+      // header-dones on consecutive cycles with the dispatch stopped
+      ready_mode = 2;
+      for (int message = 0; message < 24; message++) begin
+        void'(release_held(ids[message], KIND_HEADER, -1, 1, cycle + 2 + message));
+        hold_header.delete(ids[message]);
+      end
+      clk_cycles(24 + 60);
+      ready_mode = 0;
+      start = cycle + 2;
+      header = find_dispatch(ids[target], KIND_HEADER);
+      for (int slot = 0; slot < 3 * probes; slot++) begin
+        if (slot % 3 != phase) begin
+          if (kind != 4) send_payload(junk, start);
+        end else begin
+          case (kind)
+            0: send_payload(ids[target], start);
+            1: send_payload(other, start);
+            2: send_completion(ids[target], start);
+            3: send_header(ids[target], 1, start);
+            default: schedule_event(event_word(EVENT_HEADER_DONE, dispatch_log[header].core, dispatch_log[header].ctx,
+                                               ids[target], 1'b1), start + slot);
+          endcase
+        end
+      end
+      wait_idle(40, 4000, "parked_fetch release");
+      if (count_dispatches(ids[target], KIND_PAYLOAD) != (kind == 0 ? 2 + probes : 2)) begin
+        fail($sformatf("parked_fetch: kind %0d phase %0d, parked message %h dispatched %0d of %0d payloads", kind, phase,
+                       ids[target], count_dispatches(ids[target], KIND_PAYLOAD), kind == 0 ? 2 + probes : 2));
+      end
+      if (kind == 1 && count_dispatches(other, KIND_PAYLOAD) != probes) begin
+        fail($sformatf("parked_fetch: phase %0d, message %h of the parked list's set dispatched %0d of %0d payloads", phase,
+                       other, count_dispatches(other, KIND_PAYLOAD), probes));
+      end
+      if (count_dispatches(ids[target], KIND_HEADER) != 1) begin
+        fail($sformatf("parked_fetch: kind %0d phase %0d, parked message %h dispatched %0d headers", kind, phase,
+                       ids[target], count_dispatches(ids[target], KIND_HEADER)));
+      end
+
+      // every handler ends, then every message ends
+      hold_payload.delete();
+      release_everything(cycle + 2);
+      wait_idle(40, 4000, "parked_fetch handlers");
+      for (int message = 0; message < 24; message++) begin
+        if (kind != 2 || message != target) send_completion(ids[message]);
+      end
+      if (kind == 1) send_completion(other);
+      wait_idle(40, 4000, "parked_fetch end");
+      if (count_dispatches(ids[target], KIND_COMPLETION) != 1) begin
+        fail($sformatf("parked_fetch: kind %0d phase %0d, parked message %h dispatched %0d completions", kind, phase,
+                       ids[target], count_dispatches(ids[target], KIND_COMPLETION)));
+      end
+      dispatch_log.delete();
+    end
+    check_drained("parked_fetch");
+  endtask
+
+  // Bench side of rst_n: the parser and the fabric's queue are reset with the block
+  task automatic clk_reset_bench();
+    flush_source();
+    cmp_queue.delete();
+    offering_event = 0;
+    cmp_valid = 1'b0;
+    model.clk_reset();
+    reset_shadows();
+  endtask
+
+  // After rst_n: registers at reset, old handlers end while disabled, then new traffic
+  task automatic after_clk_reset(string what, bit [23:0] base);
+    bit [23:0] id;
+    wait_ready();
+    reg_expect(CTRL, 32'h0, what);
+    reg_expect(THRESH, 32'h0000_1008, what);
+    reg_expect(COUNTER_BASE + 4 * DESC_IN, 32'h0, what);
+    reg_expect(COUNTER_BASE + 4 * EVENTS, 32'(model.counts[EVENTS]), what);
+    wait_idle(40, 4000, what);
+    enable_block();
+    for (int message = 0; message < 4; message++) begin
+      id = base + message;
+      send_header(id, message);
+      send_payload(id);
+      send_completion(id);
+    end
+    check_drained(what);
+  endtask
+
+  // rst_n pulses shorter than a clk period and holding no rising edge, with a descriptor and
+  // an event offered on every cycle, and a STATUS read in the first apb_clk cycle after each
+  task automatic test_reset_pulse();
+    bit [31:0] rdata;
+    bit error;
+    bit completed;
+    power_up();
+    time_header = 20;
+    time_payload = 20;
+    time_completion = 10;
+    for (int round = 0; round < 4; round++) begin
+      enable_block();
+      start_traffic(30, 24'h5f0000 + 24'(256 * round), 4);
+      for (int index = 0; index < 300; index++) push_event(event_word(3, 0, 9'd0, 24'd0, 1'b0));
+      clk_cycles(50);
+      @(posedge clk);
+      #(0.05 + 0.08 * round);
+      rst_n = 1'b0;
+      #(0.05 + 0.2 * round);
+      rst_n = 1'b1;
+      model.clk_reset();
+      reset_shadows();
+      fork
+        begin
+          apb_transfer(0, STATUS, 32'h0, 4'h0, 1, rdata, error, completed);
+          if (!completed || error) fail("reset_pulse: STATUS read in the first apb_clk cycle after rst_n failed");
+          if (rdata != 0 && rdata[0] != 1'b1) fail($sformatf("reset_pulse: STATUS reads %h during the sweep", rdata));
+        end
+        begin
+          // the offers stay up across the edges at which the reset is retimed
+          clk_cycles(8);
+          @(negedge clk);
+          clk_reset_bench();
+        end
+      join
+      after_clk_reset("reset_pulse", 24'h5f8000 + 24'(16 * round));
+    end
+  endtask
+
+  // Both resets fall and rise while both clocks are stopped in mid-traffic; the clocks
+  // start 10 ns after the release, and an access comes in the first apb_clk cycle
+  task automatic test_stopped_clock_reset();
+    bit [31:0] rdata;
+    bit error;
+    bit completed;
+    power_up();
+    time_header = 20;
+    time_payload = 20;
+    time_completion = 10;
+    enable_block();
+    start_traffic(30, 24'h5f4000, 4);
+    for (int index = 0; index < 300; index++) push_event(event_word(3, 0, 9'd0, 24'd0, 1'b0));
+    clk_cycles(50);
+    @(negedge clk);
+    clocks_stopped = 1;
+    #12.0;
+    rst_n = 1'b0;
+    apb_rst_n = 1'b0;
+    #5.0;
+    model.clk_reset();
+    reset_shadows();
+    rst_n = 1'b1;
+    apb_rst_n = 1'b1;
+    fork
+      begin
+        apb_transfer(0, STATUS, 32'h0, 4'h0, 1, rdata, error, completed);
+        if (!completed || error) fail("stopped_clock_reset: STATUS read in the first apb_clk cycle failed");
+        if (rdata != 0 && rdata[0] != 1'b1) fail($sformatf("stopped_clock_reset: STATUS reads %h during the sweep", rdata));
+      end
+      begin
+        #10.0;
+        clocks_stopped = 0;
+        clk_cycles(8);
+        @(negedge clk);
+        clk_reset_bench();
+      end
+    join
+    after_clk_reset("stopped_clock_reset", 24'h5f4800);
+  endtask
+
+  // apb_rst_n pulses shorter than an apb_clk period and holding no edge, while a THRESH
+  // write is in flight; the master is reset with the target and drops the write. A THRESH
+  // write in the first apb_clk cycle after each pulse must be served and applied.
+  task automatic test_apb_reset_pulse();
+    bit [31:0] rdata;
+    bit error;
+    bit completed;
+    bit [31:0] dropped;
+    bit [31:0] written;
+    power_up();
+    for (int attempt = 0; attempt < 15; attempt++) begin
+      dropped = 32'h0000_0008 | (32'(4 + attempt) << 8);
+      written = 32'h0000_0008 | (32'(20 + attempt % 8) << 8);
+      @(posedge apb_clk);
+      apb_psel <= 1'b1;
+      apb_penable <= 1'b0;
+      apb_pwrite <= 1'b1;
+      apb_paddr <= THRESH;
+      apb_pwdata <= dropped;
+      apb_pstrb <= 4'hf;
+      apb_pprot <= 3'b010;
+      @(posedge apb_clk);
+      apb_penable <= 1'b1;
+      for (int edge_index = 0; edge_index < attempt % 5; edge_index++) begin
+        @(posedge apb_clk);
+        if (apb_pready) fail($sformatf("apb_reset_pulse: attempt %0d, the write ended before the reset", attempt));
+      end
+      #(0.6 + 0.7 * (attempt / 5));
+      apb_rst_n = 1'b0;
+      apb_idle();
+      #(0.4 + 0.5 * (attempt % 6));
+      apb_rst_n = 1'b1;
+      apb_transfer(1, THRESH, written, 4'hf, 1, rdata, error, completed);
+      if (!completed) fail("apb_reset_pulse: the write in the first apb_clk cycle never ended");
+      if (error) fail("apb_reset_pulse: the write in the first apb_clk cycle ended with pslverr");
+      apply_write(THRESH, written, 4'hf);
+      reg_expect(THRESH, written, "apb_reset_pulse: THRESH written in the first apb_clk cycle after the pulse");
+    end
+    reg_write(THRESH, 32'h0000_1008);
+    enable_block();
+    start_traffic(8, 24'h5f6000, 4);
+    check_drained("apb_reset_pulse");
+  endtask
+
+  // rst_n falls at every point of a THRESH or ID read: the read ends with pslverr, or
+  // without it and with the register's value
+  task automatic test_read_at_reset();
+    bit [31:0] rdata;
+    bit error;
+    bit completed;
+    bit [11:0] addr;
+    bit [31:0] expected;
+    real offset;
+    int refused;
+    int served;
+    power_up(1);
+    for (int target = 0; target < 2; target++) begin
+      addr = target ? ID : THRESH;
+      expected = target ? {24'h504853, 8'(num_cores)} : 32'h0000_1f3f;
+      refused = 0;
+      served = 0;
+      for (int step = 0; step <= 43; step++) begin
+        offset = 1.4 * step;
+        reg_write(THRESH, 32'h0000_1f3f);
+        @(negedge apb_clk);
+        fork
+          apb_transfer(0, addr, 32'h0, 4'h0, 0, rdata, error, completed);
+          begin
+            @(posedge apb_clk);
+            #(offset);
+            rst_n = 1'b0;
+          end
+        join
+        if (!completed) fail($sformatf("read_at_reset: read of %h with rst_n falling %0.1f ns into it never ended", addr, offset));
+        if (!error && rdata !== expected) begin
+          fail($sformatf("read_at_reset: read of %h with rst_n falling %0.1f ns after its setup phase ended without pslverr and returned %h, expected %h",
+                         addr, offset, rdata, expected));
+        end
+        if (error) refused++;
+        else served++;
+        clk_reset_bench();
+        clk_cycles(3);
+        @(negedge clk);
+        rst_n = 1'b1;
+        wait_ready();
+      end
+      $display("read_at_reset: register %h, %0d reads served and %0d refused", addr, served, refused);
+    end
+  endtask
+
   // Runner
 
   // Each test runs in its own process, started by name
@@ -3114,6 +3563,62 @@ module phs_tb;
     end
   end
 
+  initial begin
+    forever begin
+      wait (test_number != test_done && running == 40);
+      test_reuse_age_zero();
+      test_done = test_number;
+    end
+  end
+
+  initial begin
+    forever begin
+      wait (test_number != test_done && running == 41);
+      test_reuse_age_one();
+      test_done = test_number;
+    end
+  end
+
+  initial begin
+    forever begin
+      wait (test_number != test_done && running == 42);
+      test_parked_fetch();
+      test_done = test_number;
+    end
+  end
+
+  initial begin
+    forever begin
+      wait (test_number != test_done && running == 43);
+      test_reset_pulse();
+      test_done = test_number;
+    end
+  end
+
+  initial begin
+    forever begin
+      wait (test_number != test_done && running == 44);
+      test_stopped_clock_reset();
+      test_done = test_number;
+    end
+  end
+
+  initial begin
+    forever begin
+      wait (test_number != test_done && running == 45);
+      test_apb_reset_pulse();
+      test_done = test_number;
+    end
+  end
+
+  initial begin
+    forever begin
+      wait (test_number != test_done && running == 46);
+      test_read_at_reset();
+      test_done = test_number;
+    end
+  end
+
   function automatic int known_test(string name);
     case (name)
       "workload": return 1;
@@ -3155,6 +3660,13 @@ module phs_tb;
       "release_gap": return 37;
       "spill_off": return 38;
       "spill_write": return 39;
+      "reuse_age_zero": return 40;
+      "reuse_age_one": return 41;
+      "parked_fetch": return 42;
+      "reset_pulse": return 43;
+      "stopped_clock_reset": return 44;
+      "apb_reset_pulse": return 45;
+      "read_at_reset": return 46;
       default: return 0;
     endcase
   endfunction
@@ -3164,6 +3676,7 @@ module phs_tb;
     string name;
     cycle = 0;
     finished = 0;
+    clocks_stopped = 0;
     test_number = 0;
     test_done = 0;
     running = 0;
@@ -3210,11 +3723,19 @@ module phs_tb;
     reset_seen = 0;
     reset_recent = 1;
     reset_rise = 0;
+    reset_fell = 0;
+    reset_window = 0;
+    edges_after_rise = 0;
+    apb_reset_fell = 0;
+    apb_reset_window = 0;
+    apb_edges_after_rise = 0;
     sweep_watch = 0;
     sweep_cycles = 0;
     probe_armed = 0;
     probe_accepted = -1;
     probe_latency = -1;
+    follow_armed = 0;
+    follow_now = 0;
     apb_start_cycle = 0;
     apb_end_cycle = 0;
     reset_shadows();
