@@ -389,21 +389,24 @@ module phs_lookup
   // A fetch carries no message ID, so the tag of the context word that it read stands in.
   // A fetch picks its way by handle, which keeps the tag compare of the macro words out of
   // this path.
-  logic [16:0] fetch_tag;
+  logic [3:0] fetch_way;
+  context_t   fetch_word;
+
+  assign fetch_way = compare_slot.way;
 
   always_comb begin
-    fetch_tag = '0;
+    fetch_word = '0;
     for (int way = 0; way < 4; way++) begin
-      if (compare_slot.way[way]) begin
-        fetch_tag = fetch_tag | way_word[way].tag;
+      if (fetch_way[way]) begin
+        fetch_word = fetch_word | way_word[way];
       end
     end
     if (forward) begin
-      fetch_tag = forward_word.tag;
+      fetch_word = forward_word;
     end
   end
 
-  assign compare_tag = compare_slot.source == SOURCE_FETCH ? fetch_tag : compare_slot.id[23:7];
+  assign compare_tag = compare_slot.source == SOURCE_FETCH ? fetch_word.tag : compare_slot.id[23:7];
   assign result_tag = result.slot.source == SOURCE_FETCH ? result.word.tag : result.slot.id[23:7];
 
   assign upcoming_descriptor = !by_handle;
