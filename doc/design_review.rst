@@ -359,3 +359,44 @@ and releases 1.1 and 1.2. "Passed" below means the development run of record 22.
      - The spare check on the placed and final databases, and its bad inputs (a spare
        flop behind a clock gate, one on ``apb_clk``) in CI
      - passed
+
+Review of the release 1.4 repairs
+---------------------------------
+
+Release 1.4 mends four faults against "Baltoro-PHS interface" in the arbiter, the
+same-message tests behind a release fetch, the reset gates of the ready and valid outputs
+and the APB read data at ``rst_n``. The changed RTL and the specification text that states
+it were reviewed in the same way, by cases worked through the RTL and by short Icarus
+simulations. No fault was found in the arbitration at ``THRESH.age`` 0, 1, 2, 16 and 31,
+in the fetch's tag at distances one and two, or in the reset gates for pulses with and
+without clock edges, a second pulse during the retime, ``test_mode`` and power-up with
+the clocks stopped.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 31 8 28 20 8
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix or reason for none
+     - Test or run
+     - Result
+   * - F1
+     - A ``THRESH`` read is answered and acknowledged, and ``rst_n`` pulses while the APB
+       side's synchronizer already holds the acknowledge and ``req`` is still high. After
+       the reset the ``clk`` side's request synchronizer starts from 0, sees ``req`` as a
+       new request and decides it again during the sweep, so ``acc_error`` and
+       ``acc_rdata`` change about 100 ps before the ``apb_clk`` edge that takes them. In
+       simulation the read ends with ``apb_pslverr``, which is allowed. In silicon the two
+       clocks are asynchronous, so the change can meet the sampling edge and return a word
+       that mixes the answer and 0 without an error.
+     - Medium
+     - Open in release 1.4. The fix is to reset the ``clk`` side's request synchronizer
+       and ``request_seen`` to 1, so that after its reset the ``clk`` side takes a request
+       only after ``req`` has been low, which the sweep's refusal ensures. It changes the
+       RTL and needs a new layout.
+     - The review's simulation (137 of 600 reads with a 0.5 ns pulse); no bench case
+       yet, because the bench cannot see a change this close to an edge in zero-delay
+       simulation
+     - open

@@ -60,6 +60,8 @@ from ``build/flow/6_final.odb``, and a checkout of that commit rebuilds them. Re
 keeps release 1.2's ports, pin order, outline, supplies and behaviour, spill-off included.
 Its cells, placement, wiring and scan chains are new, so its views replace release 1.2's
 in full, and the timing models and parasitics must be read again at the chip level.
+Commit 57c680a mends four faults of release 1.3's RTL and writes new views in full, but its
+layout is not signed off (record 25), so release 1.3's views stay the ones to integrate.
 
 Each timing model is written in an OpenROAD session that has only its own corner loaded.
 With several corners loaded, the fast model takes the slow clock-to-output and hides hold

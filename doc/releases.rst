@@ -34,10 +34,9 @@ runs/ holds its figures, and the commits after it that change only documents nam
      - record 13
      - first signed-off block
 
-Releases 1.0, 1.1 and 1.2 are rebuilt by ``make signoff`` in a checkout of their own
-commit, and their sign-off records stand. Rebuilt against today's locked limits, their
-lock item reports the bench as changed, because the locked testbench now carries the
-spill-off cases of release 1.2, which are part of release 1.3's own bench.
+Releases 1.0 to 1.3 are rebuilt by ``make signoff`` in a checkout of their own commit,
+and their sign-off records stand. The locked limits hold no testbench now, and ``signoff
+run --only lock`` passes at each of those four commits.
 
 RTL freeze and later RTL changes
 --------------------------------
@@ -50,7 +49,78 @@ ran through a 1,024-bit decode and failed setup in run 10. Bench, coverage, muta
 equivalence and the RTL comparison pass on it. Release 1.1 changed no RTL, and release
 1.2 changed it only in a patched copy. Release 1.3 folds that patch into the RTL and
 gates every macro clock pin by its port's enable, with the report line in its commits and
-in record 22.
+in record 22. Commit 57c680a mends four faults against "Baltoro-PHS interface" in the
+lookup, the top level's reset gates and the registers, with the report lines in its
+commits and in records 24 and 25.
+
+RTL repairs after release 1.3 (not released)
+---------------------------------------------
+
+Commit 57c680a rebuilds the block on release 1.3's outline, pins, macros, limits and
+``NUM_CORES`` (32), with four RTL faults mended. Each has a bench case that fails on
+release 1.3's RTL and passes on the mended RTL (record 24).
+
+- A descriptor takes the slot ahead of completion events only after ``THRESH.age``
+  cycles at the head of the input register and at least two, so it never enters ahead
+  of an event accepted at the same edge or earlier. At age 0 a reused ID's header could
+  meet the context that the handler-done before it had freed.
+- The same-message tests of the two slots behind a release fetch compare with the tag of
+  the context word that the fetch read, since a fetch carries no message ID. Requests
+  one or two slots behind a fetch went to the wrong context, or to none.
+- ``in_ready``, ``cmp_ready``, ``dsp_valid`` and ``apb_pready`` stay low until the retimed
+  reset has cleared their flops. A reset pulse with no clock edge inside, or a release
+  with the clocks stopped, opened them two edges early.
+- The APB verdict and read data have no reset, so a read whose acknowledge the APB side
+  already holds when ``rst_n`` falls returns its answer and not 0.
+
+The bench checks again that ``scan_out`` is 0 while ``test_mode`` is 0, in every run on
+the RTL and in gate simulation. The shift hold stage releases the spare cells from
+dont_touch for its repair, because a spare flop's scan-enable pin on the ``scan_en`` net
+stopped the repair (RSZ-3009).
+
+Its ``make signoff`` from a clean clone (record 25) wrote every view and passed every own
+script, but sign-off gave SIGNOFF FAIL on two checks, so it is not a release.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 36 20 22 22
+
+   * - Figure
+     - Limit
+     - 57c680a (record 25)
+     - Release 1.3 (record 23)
+   * - Setup at SS, hold at FF
+     - met
+     - +3.4 ps, +11.8 ps
+     - +20.2 ps, +10.5 ps
+   * - Clock-pin slew at TT
+     - at most 60 ps
+     - 77.1 ps (missed)
+     - 51.3 ps
+   * - Port registers against the mean clock arrival, SS
+     - within 60 ps
+     - 69.7 ps (missed)
+     - 18.5 ps
+   * - Placed cells, spares
+     - about 48,000
+     - 48,023, 665 spares
+     - 47,887, 684 spares
+   * - Workload power (estimate)
+     -
+     - 68.7 mW
+     - 68.7 mW
+   * - Wire length
+     -
+     - 403,122 um
+     - 402,098 um
+
+Left open at 57c680a:
+
+- The clock-pin slew and the port-register skew, in signoff/pending with their causes.
+  The development layout of record 24 met both, so the tree stage does not hold them by
+  construction.
+- Case F1 of the design review: a second decision of an APB access after a short
+  ``rst_n`` pulse, which can change the read data as the APB side takes it.
 
 Release 1.3
 -----------

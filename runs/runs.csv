@@ -27,3 +27,6 @@ run,record,num_cores,stage_reached,wns_ps,tns_ns,hold_ps,overflow,drc,cell_area_
 26,20_release_1_2.rst,32,make signoff from a clean clone,20.7,0.0,10.0,0,0,6956.7,50320,release 1.2 run at f4abf09: exit 0 in 7324 s; SIGNOFF PASS for both configurations with their record checks; every own script passed; both final DEFs equal to records 18 and 19
 27,22_release_1_3_development.rst,32,flow to GDS and sign-off with --record,20.2,0.0,10.5,0,0,6681.2,47887,release 1.3 in the development build at e6a00a4: spill-off in the RTL; macro clocks gated by their enables; chains by leaf in the tree stage; SIGNOFF PASS (28 passed); workload power 68.7 mW (114.8 in release 1.1); scan-link hold buffers 470 (2977)
 28,23_release_1_3.rst,32,make signoff from a clean clone,20.2,0.0,10.5,0,0,6681.2,47887,release 1.3 run at 9023216: exit 0 in 6270 s; SIGNOFF PASS (29 passed) with the record check 18 of 18 against record 22's rows; every own script passed; final DEF and every netlist byte-equal to record 22's
+29,24_rtl_repairs_development.rst,32,4_2_shift_hold,-27.8,-0.153,-210.2,,,,,RTL repairs at 2325a82 in the development build: the shift hold repair stopped on RSZ-3009 at the scan_en input buffer; a spare flop's SE pin on that net is dont_touch
+30,24_rtl_repairs_development.rst,32,flow to GDS and sign-off,18.9,0.0,10.3,0,0,6781.9,48634,development build at 699cea9 (spares released for the shift hold repair): 27 passed and the record item failed on wire length +4.7%; rows renewed with --record; the four-state simulation could not compile the RTL (fixed in 57c680a)
+31,25_rtl_repairs_signoff.rst,32,make signoff from a clean clone,3.4,0.0,11.8,0,0,6697.8,48023,run at 57c680a (RTL repairs): SIGNOFF FAIL on clocks (slew 77.1 ps and port-register skew 69.7 ps against 60) and on record (wire length -4.3% against record 24's rows); every other check and the own scripts passed; not a release; rows renewed with --record

@@ -8,41 +8,43 @@ descriptor, the core and the handler entry to the cluster fabric. Completion eve
 the contexts and core loads, and an APB4 target holds the thresholds, hash seed, handler
 table and counters. The block is one flat level, `baltoro_phs`, on ASAP7 with the
 yield-approved cell list, at 833 MHz (1.20 ns), with 13 SRAM macros on an L-shaped outline,
-full scan, clock gating and 684 spare cells for metal-only changes. The current release is
-1.3: commit 9023216, signed off by its release run, record 23.
+full scan, clock gating and spare cells for metal-only changes. The current release is
+1.3: commit 9023216, signed off by its release run, record 23. The RTL at 57c680a mends
+four faults of release 1.3 against the interface and is laid out again (record 25), but
+that layout is not signed off: its clock-pin slew and port-register skew miss their
+limits, and both stand in signoff/pending.
 
-![Routed layout by unit, with the clock tree and the 36 spare groups, drawn by the release 1.3 run (record 23) from its final database](runs/pictures/23_routed.png)
+![Routed layout by unit, with the clock tree and the spare groups, drawn by the run of record 25 at 57c680a from its final database](runs/pictures/25_routed.png)
 
 ## Targets and results
 
-Release 1.3's figures are from record 23: `make signoff` from a clean clone of 9023216,
-beside the locked limits, on 8 threads, which exited 0 with SIGNOFF PASS for `baltoro_phs`
-(29 passed, record check 18 of 18 against record 22's rows) and every own script
-passing. Release 1.2's are from record 20, the same kind of run at f4abf09. Power, IR drop
-and every path through a macro are estimates, since the macros have typical-only Liberty
-views.
+The figures of 57c680a are from record 25: `make signoff` from a clean clone, beside the
+locked limits, on 8 threads, which gave SIGNOFF FAIL for `baltoro_phs` (27 passed, clocks
+and record failed) with every own script passing. Release 1.3's are from record 23, the
+same kind of run at 9023216, which gave SIGNOFF PASS. Power, IR drop and every path through a macro
+are estimates, since the macros have typical-only Liberty views.
 
-| Target | Limit or aim | Release 1.3 (record 23) | Release 1.2 (record 20) | Source |
+| Target | Limit or aim | 57c680a, not signed off (record 25) | Release 1.3 (record 23) | Source |
 |---|---|---|---|---|
-| Setup, `clk` at SS (0.63 V, 100 C), 5% OCV, both modes | met | +20.2 ps | +20.7 ps | sign-off slack |
-| Hold at SS, TT and FF, both modes | met | +10.5 ps (a scan link at FF) | +10.0 ps | sign-off slack |
+| Setup, `clk` at SS (0.63 V, 100 C), 5% OCV, both modes | met | +3.4 ps | +20.2 ps | sign-off slack |
+| Hold at SS, TT and FF, both modes | met | +11.8 ps (a scan link at FF) | +10.5 ps (a scan link at FF) | sign-off slack |
 | Sustained dispatch rate | at least 400 Gb/s | 424.1 Gb/s | 424.1 Gb/s | bench `+test=workload` |
 | One long message at line rate during its header handler | at least 400 Gb/s | 454.9 Gb/s | 454.9 Gb/s | bench `+test=long_message` |
 | Latency, accepted payload to `dsp_valid` | at most 8 cycles | 7 cycles | 7 cycles | bench `+test=latency` |
-| Placed cells | about 48,000 | 47,887 with 684 spares | 50,320 with 684 spares | sign-off, own spare check |
-| Spare cells | about 1 to 2% of the placed cells | 36 groups of 19 cells, 1.4%; every row point within 56.5 um of each kind; spare flops on ungated `clk` leaves and scanned | 643 of 684 free; every row point within 57.2 um of a free spare of each kind | own spare check |
+| Placed cells | about 48,000 | 48,023 with 665 spares | 47,887 with 684 spares | sign-off, own spare check |
+| Spare cells | about 1 to 2% of the placed cells | 35 groups of 19 cells (665), 1.4%; every row point within 57.5 um of each kind; spare flops on ungated `clk` leaves and scanned | 36 groups of 19 cells, 1.4%; every row point within 56.5 um of each kind | own spare check |
 | Excluded cells in any netlist, every cell on a clock net | none | none in the thirteen netlists | none | own audit |
-| SLVT share | at most 28% | 0.9% (447 cells) | 1.2% | own check, final netlist |
-| Static IR drop per rail | at most 3% | 1.45% VDD, 1.36% VSS | 1.88% VDD, 1.64% VSS | sign-off ir |
-| Clock-pin slew at TT | at most 60 ps | 51.3 ps | 28.3 ps | sign-off clocks |
-| Port registers against the mean clock arrival | within 60 ps | 18.5 ps at SS | 17.4 ps at SS | sign-off clocks |
+| SLVT share | at most 28% | 0.8% (403 cells) | 0.9% (447 cells) | own check, final netlist |
+| Static IR drop per rail | at most 3% | 1.45% VDD, 1.36% VSS | 1.45% VDD, 1.36% VSS | sign-off ir |
+| Clock-pin slew at TT | at most 60 ps | **77.1 ps, missed** (8 pins; pending) | 51.3 ps | sign-off clocks |
+| Port registers against the mean clock arrival | within 60 ps | **69.7 ps, missed** (30 registers; pending) at SS | 18.5 ps at SS | sign-off clocks |
 | Slew, capacitance, fanout | Liberty and SDC limits | met | met | sign-off electrical |
 | Outline | 25,326 um2 box at most, L fixed at RTL freeze | 188.352 x 134.460 um box, notch 75.168 x 60.480 um | the same | sign-off goals, own floorplan check |
-| Final netlist against the RTL | proved | 29,444 of 29,445, one on random cycles | 29,358 of 29,359, one on random cycles | sign-off rtl |
+| Final netlist against the RTL | proved | 29,441 of 29,442, one on random cycles | 29,444 of 29,445, one on random cycles | sign-off rtl |
 | DRC, LVS, routing, grid, placement, macros, equivalence, gate simulation, crossings | clean | clean | clean | sign-off |
-| Four-state reset, scan shift through eight chains, macro clock gating | pass | pass | pass (no gating test) | own scripts |
-| Workload power | aim: at least 5% below release 1.1's 114.8 mW | 68.7 mW (-40.2%) | 114.8 mW | sign-off power |
-| Hold buffers on scan links | aim: at least three quarters fewer than release 1.1's 2,977 | 470 (-84%) | 2,977 (record 21, release 1.1's database) | `make hold-report` |
+| Four-state reset, scan shift through eight chains, macro clock gating | pass | pass | pass | own scripts |
+| Workload power | aim of release 1.3: at least 5% below release 1.1's 114.8 mW | 68.7 mW (-40.1%) | 68.7 mW (-40.2%) | sign-off power |
+| Hold buffers on scan links | aim of release 1.3: at least three quarters fewer than release 1.1's 2,977 | not measured (`make hold-report` was not run on this layout) | 470 (-84%) | `make hold-report` |
 
 ## Using it
 
@@ -52,9 +54,9 @@ runs what CI runs through `.ci/run`: `signoff run signoff/baltoro_phs.toml --onl
 lock,design,bench,coverage,mutants`, the spill-enable mutants, the flow through placement
 and the spare cells with the early sign-off on that database, the own checks each with
 bad inputs that they must reject, the corner-repair cases of the metal-only change stages,
-and the four-state, macro clock-gate and scan shift simulations. It took 702 s (12 of 12
-steps passed) at commit 9023216, from a clean clone with an empty HOME, and ends with a
-line `ci: N passed, N failed`.
+and the four-state, macro clock-gate and scan shift simulations. It took 656 s (12 of 12
+steps passed) at commit 57c680a, from a clean clone with an empty HOME and a layout run
+beside it, and ends with a line `ci: N passed, N failed`.
 
 | Command | What it does |
 |---|---|
@@ -90,33 +92,42 @@ Python 3, rumur for `make model`, and the ASAP7 platform of OpenROAD-flow-script
 
 ## Earlier releases
 
-Releases 1.2 (f4abf09, record 20), 1.1 (562c54e, record 16) and 1.0 (472b00a, record 13)
-are rebuilt by `make signoff` in a checkout of their own commit, and their records stand.
-Rebuilt against today's locked limits, their lock item reports the bench as changed,
-because the locked testbench now carries release 1.2's spill-off cases. What each release
-changed, and what it left open, is in "Baltoro-PHS releases" (doc/releases.rst).
+Releases 1.3 (9023216, record 23), 1.2 (f4abf09, record 20), 1.1 (562c54e, record 16)
+and 1.0 (472b00a, record 13) are rebuilt by `make signoff` in a checkout of their own
+commit, and their records stand. The locked limits hold no testbench now, and the lock
+item passes at each of those four commits. What each release changed, and what it left
+open, is in "Baltoro-PHS releases" (doc/releases.rst).
 
 ## Closed and open
 
-Closed: every target in the table, both aims of release 1.3, the design review's findings
-("Baltoro-PHS design review", doc/design_review.rst), and the release run. signoff/pending is empty. Open, each with
+Closed: every target in the table for release 1.3, both aims of release 1.3, the design
+review's findings up to release 1.3 ("Baltoro-PHS design review", doc/design_review.rst),
+and release 1.3's run. The four RTL faults of release 1.3 are mended at 57c680a, each with
+a bench case that fails on release 1.3's RTL and passes on the mended RTL, and the bench
+again checks that `scan_out` is 0 in functional use (records 24 and 25). Open, each with
 its figure and record:
 
+- The layout of 57c680a is not signed off. Its clock-pin slew at TT is 77.1 ps against
+  60 ps, on one release-buffer clock gate's leaf net that reaches two groups of flops
+  about 30 um apart, and its port registers sit up to 69.7 ps from the mean clock arrival
+  against 60 ps, at descriptor-register entries placed near the south arm behind a
+  slew-split buffer. Both stand in signoff/pending. The development layout of nearly the
+  same RTL met both (53.5 and 40.1 ps), so the tree stage does not hold them by
+  construction (records 24 and 25).
+- Its record item failed too: its wire length, 403,122 um, was 4.3% below the rows that
+  the development layout had written. The rows were renewed from its own database
+  (record 25).
+- The review of the repairs found one case open (F1 in the design review): after a short
+  `rst_n` pulse the `clk` side can decide an APB access a second time while the APB side
+  takes the first answer, which in silicon can return a mixed word without an error.
 - Typical-only macro views: every power and IR figure, and the timing of every path
-  through a macro, are estimates (records 22 and 23).
-- Clock-pin slew at TT is 51.3 ps against 60 ps (28.3 ps in release 1.2), because the
-  tree stage's slew split found no net over its trigger on the placement estimate
-  (record 22).
-- Functional and input-port hold buffers rose by 178 over release 1.1, as the macro
-  clocks arrive one gate later (record 22).
-- The global-route stage reads the SDC before its placement estimate (record 22).
-- The recovery stage's closing timing summary in its func session reads -713.3 ps of
-  setup at SS, while a fresh session on the written database reads -56.0 ps. The fresh
-  session's figures are used, and the cause is not found (records 22 and 23).
-- The RTL comparison proves 29,444 of 29,445 points and rests one register's next state
-  (`u_release.closing[62]`) on 20,000 random cycles (record 23).
-- The DRC deck runs on a drawn sample of the die's windows (54 of 266 in record 23).
-- The largest distance to a spare, 56.5 um, is set by the pending row's hold channels, so
-  a change there draws on the groups south of the row (record 23).
+  through a macro, are estimates (records 23 and 25).
+- The recovery stage's closing timing summary in its func session reads -693.2 ps of
+  setup at SS in record 25 (-713.3 ps in record 23), while a fresh session on the written
+  database reads -22.1 ps. The fresh session's figures are used, and the cause is not
+  found. The development layout of record 24 did not show it.
+- The RTL comparison proves 29,441 of 29,442 points and rests one register's next state
+  (`u_release.closing[62]`) on 20,000 random cycles (record 25).
+- The DRC deck runs on a drawn sample of the die's windows (54 of 266 in record 25).
 - Synthesis names the two reset nets (`clk_rst`, `apb_rst`) whose register-array flops get
   a reset gate cell, so a new reset would have to be added there.
