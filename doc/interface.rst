@@ -599,7 +599,11 @@ stays low until software sets enable. The handler table keeps its contents. An A
 during the reset or the sweep ends with ``apb_pslverr`` within three ``apb_clk`` cycles of
 its setup phase and has no effect, except a read of ``STATUS``, which returns 0 and no
 error. An access in flight when ``rst_n`` falls ends with ``apb_pslverr``, or normally
-with the ``clk`` side's answer if that came before the reset.
+with the ``clk`` side's answer if that came before the reset. The ``clk`` side decides an
+access once, and a request still high when its reset ends is not taken again. The APB
+side takes an answer two ``apb_clk`` edges after it arrives, so an access ends normally
+with its answer whenever ``rst_n`` falls less than two ``apb_clk`` cycles before the edge
+at which ``apb_pready`` would have risen without the reset.
 
 With ``apb_rst_n`` low, only the APB bus interface is reset, and ``apb_pready`` is low
 until four ``apb_clk`` edges after the reset rises. The ``clk`` domain keeps its registers

@@ -17,7 +17,6 @@ module phs_apb_cdc (
 
   // clk side: the APB domain's reset and the request
   logic apb_in_reset;
-  logic clear_clk_side;
   logic request_level;
   logic request_seen;
   logic acknowledge;
@@ -30,17 +29,22 @@ module phs_apb_cdc (
     .q(apb_in_reset)
   );
 
-  assign clear_clk_side = rst || apb_in_reset;
-
+  // Our own reset leaves the request synchronizer running and marks the request as seen, so a
+  // request still high after a short rst_n pulse is not decided a second time while the APB side
+  // may be taking the first answer. A request that this reset leaves undecided is ended by the
+  // APB side once it sees the clk domain not ready.
   phs_sync u_request_sync (
     .clk(clk),
-    .rst(clear_clk_side),
+    .rst(apb_in_reset),
     .d(apb_req),
     .q(request_level)
   );
 
   always_ff @(posedge clk) begin
-    if (clear_clk_side) begin
+    if (rst) begin
+      request_seen <= 1'b1;
+      acknowledge <= 1'b0;
+    end else if (apb_in_reset) begin
       request_seen <= 1'b0;
       acknowledge <= 1'b0;
     end else begin
