@@ -200,8 +200,9 @@ puts "clock: [dict size $macro_clocks] macro clocks on leaf buffer inputs, $inde
 # its sub-region's branch point, so a gated tree whose registers sit apart got a 60 um net and
 # 75 ps of slew at TT. Such a net is split in two halves, each behind a buffer at its centre.
 # This runs once: repeated, it stacked up to nine buffers on one branch.
-proc split_slow_clock_nets {limit_ps buffer} {
+proc split_slow_clock_nets {limit_ps limit_um buffer} {
     set block [ord::get_db_block]
+    set dbu [$block getDbUnitsPerMicron]
     estimate_parasitics -placement
     set slow {}
     foreach pin [all_registers -clock_pins] {
@@ -210,6 +211,32 @@ proc split_slow_clock_nets {limit_ps buffer} {
             dict set slow [$net getName] $net
         }
     }
+
+    # The estimate alone missed a gated leaf whose buffer stood 44 um from part of its flops: 77 ps
+    # after routing on lower layers. A net that reaches a flop further than limit_um from its
+    # driver is split as well.
+    set far 0
+    foreach net [$block getNets] {
+        if {[$net getSigType] ne "CLOCK" || [dict exists $slow [$net getName]]} continue
+        set driver ""
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal]} {
+                set driver [$iterm getInst]
+            }
+        }
+        if {$driver eq ""} continue
+        lassign [$driver getLocation] dx dy
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal] || ![string match SDFH* [[[$iterm getInst] getMaster] getName]]} continue
+            lassign [[$iterm getInst] getLocation] x y
+            if {abs($x - $dx) + abs($y - $dy) > $limit_um * $dbu} {
+                dict set slow [$net getName] $net
+                incr far
+                break
+            }
+        }
+    }
+    puts "clock: [dict size $slow] clock nets to split, $far of them for distance alone"
     set count 0
     foreach net [dict values $slow] {
         set driver ""
@@ -230,7 +257,6 @@ proc split_slow_clock_nets {limit_ps buffer} {
         set axis [expr {([tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]) >= ([tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]) ? 0 : 1}]
         set sorted [lsort -integer -index 0 [lmap iterm $loads {list [lindex [[$iterm getInst] getLocation] $axis] $iterm}]]
         set half [expr {[llength $sorted] / 2}]
-        set dbu [$block getDbUnitsPerMicron]
         foreach group [list [lrange $sorted 0 [expr {$half - 1}]] [lrange $sorted $half end]] {
             set sx 0
             set sy 0
@@ -255,7 +281,7 @@ proc split_slow_clock_nets {limit_ps buffer} {
 }
 # Sign-off allows 60 ps at TT. Clock slew here is mostly wire, so SS reads only a little above TT
 # (89 against 83 ps at the worst pin), and the placement estimate reads above the extraction.
-split_slow_clock_nets 55 BUFx8_ASAP7_75t_L
+split_slow_clock_nets 55 30 BUFx8_ASAP7_75t_L
 
 # Scan chains again, now by leaf clock net. Flops on one leaf net share their clock edge, so a link
 # between them needs no hold buffer, while a link between two leaves of different latency does. The

@@ -38,6 +38,8 @@ set scan_chains 8
 
 # Placement
 set place_density 0.62
+# Descriptor input registers: their column's distance east of the context macros' halo
+set input_register_gap_um 2.0
 set clock_chains {clk {0 1 2 3 4 5 6} apb_clk {7}}
 
 # Clock tree
