@@ -16,7 +16,7 @@
                          "+test=r3_append_race,r4_deep_count,s4_overflow,overflow_bits,pending_full,dispatch_stop",
                          "+test=r5_back_to_back,s2_cluster,s3_keep,pick_backup,load_saturation,spill_off,spill_write",
                          "+test=full_set,protocol_errors,parked_fetch",
-                         "+test=r8_random_ready,r8_reset_offer,read_at_reset",
+                         "+test=r8_random_ready,r8_reset_offer,read_at_reset,answer_at_reset",
                          "+test=r6_core_reset,s5_reset_drain,s6_reset_write,reset_pulse,stopped_clock_reset",
                          "+test=r6_apb_reset,apb_reset_pulse",
                          "+test=r7_seed,registers,age,reuse_age_zero,reuse_age_one",

@@ -478,6 +478,14 @@ module phs_tb;
     if (!apb_rst_n && apb_pready) fail("apb_pready high just after apb_rst_n fell");
   end
 
+  // Edge times for reset pulses placed against the answer of an APB access
+  realtime last_clk_rise;
+  realtime last_pready_rise;
+
+  always @(posedge clk) last_clk_rise = $realtime;
+
+  always @(posedge apb_pready) last_pready_rise = $realtime;
+
   // apb_pready stays low until four apb_clk edges after apb_rst_n rises
   always @(posedge apb_clk) begin
     if (!apb_rst_n && apb_pready && $realtime > 20.0) fail("apb_pready high while apb_rst_n is low");
@@ -3234,6 +3242,134 @@ module phs_tb;
     end
   endtask
 
+  // THRESH words with spill 1 to 63 and never both fields at their reset values
+  function automatic bit [31:0] thresh_word(int number);
+    bit [5:0] spill;
+    bit [4:0] age;
+    spill = 6'(1 + (number * 11) % 63);
+    age = 5'((3 + number * 7) % 32);
+    if (spill == 8 && age == 16) age = 17;
+    return {19'b0, age, 2'b0, spill};
+  endfunction
+
+  // Waits for an apb_clk edge that comes 'phase' ns after a clk rising edge. Callers leave the
+  // bus idle for a few cycles first, because an access that follows the previous one closely
+  // waits for its acknowledge to fall and ends one cycle later.
+  task automatic apb_edge_at_phase(real phase);
+    real since;
+    int edges;
+    edges = 0;
+    forever begin
+      @(posedge apb_clk);
+      since = $realtime - last_clk_rise;
+      if (since > phase - 0.001 && since < phase + 0.001) break;
+      edges++;
+      if (edges > 50) fail($sformatf("bench error: no apb_clk edge %0.3f ns after a clk edge", phase));
+    end
+  endtask
+
+  // A THRESH or ID read that the clk side has already answered, with a short rst_n pulse in
+  // the last two apb_clk cycles before apb_pready would rise. The read must end with that
+  // answer and without pslverr, although the request is still high when the reset ends.
+  task automatic test_answer_at_reset();
+    bit [31:0] rdata;
+    bit error;
+    bit completed;
+    bit [11:0] addr;
+    bit [31:0] value;
+    bit [31:0] expected;
+    real phase[3];
+    real answer_after[3];
+    realtime start;
+    realtime fall;
+    real before_answer;
+    real since;
+    real width;
+    int slot;
+    power_up(1);
+    for (int target = 0; target < 2; target++) begin
+      addr = target ? ID : THRESH;
+
+      // the three phases of apb_clk against clk
+      for (slot = 0; slot < 3; slot++) begin
+        @(posedge apb_clk);
+        phase[slot] = $realtime - last_clk_rise;
+      end
+
+      // calibration: the edge at which apb_pready rises without a reset, at each phase
+      for (slot = 0; slot < 3; slot++) begin
+        value = thresh_word(100 * target + slot);
+        reg_write(THRESH, value);
+        expected = target ? {24'h504853, 8'(num_cores)} : value;
+        repeat (6) @(posedge apb_clk);
+        apb_edge_at_phase(phase[slot]);
+        start = $realtime;
+        last_pready_rise = 0.0;
+        apb_transfer(0, addr, 32'h0, 4'h0, 1, rdata, error, completed);
+        if (!completed || error || rdata !== expected) begin
+          fail($sformatf("answer_at_reset: read of %h without a reset ended with pslverr %b and %h, expected %h",
+                         addr, error, rdata, expected));
+        end
+        answer_after[slot] = last_pready_rise - start;
+        if (answer_after[slot] < 30.0) fail($sformatf("bench error: apb_pready rose %0.1f ns after the setup phase", answer_after[slot]));
+      end
+      $display("answer_at_reset: register %h, apb_pready rises %0.0f, %0.0f and %0.0f ns after the setup phase at clk phases %0.1f, %0.1f and %0.1f ns",
+               addr, answer_after[0], answer_after[1], answer_after[2], phase[0], phase[1], phase[2]);
+
+      // rst_n falls 0.3 to 19.55 ns after the edge two apb_clk cycles before that edge, and
+      // rises before the next clk edge
+      for (int step = 0; step < 56; step++) begin
+        slot = step % 3;
+        value = thresh_word(100 * target + 3 + step);
+        reg_write(THRESH, value);
+        expected = target ? {24'h504853, 8'(num_cores)} : value;
+        repeat (6) @(posedge apb_clk);
+        apb_edge_at_phase(phase[slot]);
+        start = $realtime;
+        fork
+          apb_transfer(0, addr, 32'h0, 4'h0, 1, rdata, error, completed);
+          begin
+            #(start + answer_after[slot] - 20.0 + 0.3 + 0.35 * step - $realtime);
+            // keep the pulse clear of clk edges: move it just past an edge that is too close
+            since = $realtime - last_clk_rise;
+            if (since > period_ns - 0.15) #(period_ns - since + 0.05);
+            else if (since < 0.05) #(0.05 - since);
+            since = $realtime - last_clk_rise;
+            width = 0.1 + 0.2 * (step % 6);
+            if (width > period_ns - since - 0.05) width = period_ns - since - 0.05;
+            fall = $realtime;
+            rst_n = 1'b0;
+            #(width);
+            rst_n = 1'b1;
+          end
+        join
+        before_answer = start + answer_after[slot] - fall;
+        if (!completed) fail($sformatf("answer_at_reset: read of %h with rst_n falling %0.2f ns before its answer never ended", addr, before_answer));
+        if (error) begin
+          fail($sformatf("answer_at_reset: read of %h with rst_n low for %0.2f ns from %0.2f ns before apb_pready rose without the reset ended with pslverr and returned %h, expected %h",
+                         addr, width, before_answer, rdata, expected));
+        end
+        if (rdata !== expected) begin
+          fail($sformatf("answer_at_reset: read of %h with rst_n low for %0.2f ns from %0.2f ns before apb_pready rose without the reset returned %h, expected %h",
+                         addr, width, before_answer, rdata, expected));
+        end
+        clk_reset_bench();
+        wait_ready();
+        reg_expect(THRESH, 32'h0000_1008, "answer_at_reset: THRESH after the pulse");
+      end
+      $display("answer_at_reset: register %h, 56 reads with rst_n falling in the last two apb_clk cycles ended with the answer", addr);
+    end
+
+    // the block still works after the pulses
+    enable_block();
+    for (int message = 0; message < 4; message++) begin
+      send_header(24'h5fc000 + 24'(message), 0);
+      send_payload(24'h5fc000 + 24'(message));
+      send_completion(24'h5fc000 + 24'(message));
+    end
+    check_drained("answer_at_reset");
+  endtask
+
   // Runner
 
   // Each test runs in its own process, started by name
@@ -3619,6 +3755,14 @@ module phs_tb;
     end
   end
 
+  initial begin
+    forever begin
+      wait (test_number != test_done && running == 47);
+      test_answer_at_reset();
+      test_done = test_number;
+    end
+  end
+
   function automatic int known_test(string name);
     case (name)
       "workload": return 1;
@@ -3667,6 +3811,7 @@ module phs_tb;
       "stopped_clock_reset": return 44;
       "apb_reset_pulse": return 45;
       "read_at_reset": return 46;
+      "answer_at_reset": return 47;
       default: return 0;
     endcase
   endfunction
