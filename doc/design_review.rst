@@ -370,7 +370,11 @@ it were reviewed in the same way, by cases worked through the RTL and by short I
 simulations. No fault was found in the arbitration at ``THRESH.age`` 0, 1, 2, 16 and 31,
 in the fetch's tag at distances one and two, or in the reset gates for pulses with and
 without clock edges, a second pulse during the retime, ``test_mode`` and power-up with
-the clocks stopped.
+the clocks stopped. That review found F1. Its fix was reviewed again with Verilator
+simulations of ``rst_n`` and ``apb_rst_n`` pulses of 0.3 to 200 ns at every phase of reads
+and writes of ``THRESH``, ``ID``, ``STATUS``, ``CTRL`` and ``HT_WRITE``, with the clocks
+running and stopped, over 5,000 cases. No access was lost, hung or decided twice, and the
+review found F2, which the crossing had before the fix of F1 as well.
 
 .. list-table::
    :header-rows: 1
@@ -392,11 +396,24 @@ the clocks stopped.
        clocks are asynchronous, so the change can meet the sampling edge and return a word
        that mixes the answer and 0 without an error.
      - Medium
-     - Open in release 1.4. The fix is to reset the ``clk`` side's request synchronizer
-       and ``request_seen`` to 1, so that after its reset the ``clk`` side takes a request
-       only after ``req`` has been low, which the sweep's refusal ensures. It changes the
-       RTL and needs a new layout.
-     - The review's simulation (137 of 600 reads with a 0.5 ns pulse); no bench case
-       yet, because the bench cannot see a change this close to an edge in zero-delay
-       simulation
-     - open
+     - The ``clk`` side's reset no longer clears the request synchronizer, and it sets
+       ``request_seen`` to 1, so a request that is still high when the reset ends is not
+       taken again. The synchronizer and ``request_seen`` are still cleared while the
+       APB domain is in reset. An access that the reset leaves undecided is ended by the
+       APB side with ``apb_pslverr`` once it sees the ``clk`` domain not ready.
+     - Bench case ``answer_at_reset``: 112 reads with a pulse in the last two ``apb_clk``
+       cycles before the answer, 31 of 56 per register failing before the fix
+     - passed
+   * - F2
+     - The dispatch reads the handler table on every cycle, so an ``HT_WRITE`` of entry 10
+       that the ``clk`` side has taken waits. ``apb_rst_n`` pulses for 3 ns, and an access
+       starts in the first ``apb_clk`` cycle after it. The ``clk`` side takes the new
+       access while the old write still waits. An ``HT_WRITE`` of entry 20 then moves the
+       pending write to entry 20 and entry 10 is never written, or the old write's
+       completion answers the new access, which ends without error and is never
+       performed. A new ``HT_DATA0`` write mixes into entry 10.
+     - Medium
+     - The ``clk`` side takes a request only when no handler-table write is waiting, and
+       acknowledges only a request that it has taken.
+     - Bench case ``table_write_at_apb_reset``
+     - passed

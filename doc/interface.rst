@@ -610,7 +610,10 @@ until four ``apb_clk`` edges after the reset rises. The ``clk`` domain keeps its
 and keeps running. An access in flight when ``apb_rst_n`` falls is not completed on the
 bus. A write that the ``clk`` domain had already applied keeps its effect, and one that
 it had not reached is never applied. A handler-table write that the ``clk`` domain has
-taken is performed even if ``apb_rst_n`` falls first.
+taken is performed even if ``apb_rst_n`` falls first, with the ``HT_DATA`` words that it
+was taken with. An access that starts after ``apb_rst_n`` is taken by the ``clk`` domain
+only once that write has been performed, so it can wait as long as a handler-table write
+does, and it is always answered by its own decision.
 
 A pulse of any length resets its domain, whether or not the domain's clock runs while
 it is low. After either reset ends, an access in the first ``apb_clk`` cycle is served

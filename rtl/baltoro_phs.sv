@@ -428,6 +428,7 @@ module baltoro_phs
     .clk(clk),
     .rst(clk_rst),
     .clk_ready(init_done),
+    .clk_busy(ht_wr_req),
     .clk_req(acc_valid),
     .clk_ack(acc_done),
     .apb_clk(apb_clk),

@@ -6,6 +6,7 @@ module phs_apb_cdc (
   input  logic clk,
   input  logic rst,
   input  logic clk_ready,
+  input  logic clk_busy,
   output logic clk_req,
   input  logic clk_ack,
   input  logic apb_clk,
@@ -48,12 +49,15 @@ module phs_apb_cdc (
       request_seen <= 1'b0;
       acknowledge <= 1'b0;
     end else begin
-      request_seen <= request_level;
-      acknowledge <= (acknowledge || clk_ack) && request_level;
+      request_seen <= request_level && (request_seen || !clk_busy);
+      acknowledge <= (acknowledge || (clk_ack && request_seen)) && request_level;
     end
   end
 
-  assign clk_req = request_level && !request_seen;
+  // A handler-table write taken before an APB reset can still be waiting for its table cycle.
+  // A new request is taken only after it, and only a request that has been taken is
+  // acknowledged, so the old write's completion never answers the new access.
+  assign clk_req = request_level && !request_seen && !clk_busy;
 
   always_ff @(posedge clk) begin
     if (rst) begin

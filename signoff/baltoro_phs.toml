@@ -33,7 +33,7 @@ reason = "APB request and acknowledge, the clk domain's readiness and the APB do
 [[crossing]]
 scheme = "qualified"
 from = ["apb_req_write$*", "apb_req_addr*", "apb_req_wdata*", "apb_req_strb*", "acc_rdata*", "acc_error$*"]
-reason = "APB payload and read data are held stable under the four-phase handshake and taken on the synchronized request or acknowledge. A clk reset marks a request that is still high as seen, so an access is decided once and its answer does not change while the APB side holds the acknowledge"
+reason = "APB payload and read data are held stable under the four-phase handshake and taken on the synchronized request or acknowledge. A clk reset marks a request that is still high as seen, and a request is taken only after a handler-table write left from before an APB reset, so an access is decided once, its acknowledge follows its own decision and its answer does not change while the APB side holds the acknowledge"
 
 [[crossing]]
 scheme = "reset"
