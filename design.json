@@ -18,7 +18,7 @@
                          "+test=full_set,protocol_errors,parked_fetch",
                          "+test=r8_random_ready,r8_reset_offer,read_at_reset,answer_at_reset",
                          "+test=r6_core_reset,s5_reset_drain,s6_reset_write,reset_pulse,stopped_clock_reset",
-                         "+test=r6_apb_reset,apb_reset_pulse",
+                         "+test=r6_apb_reset,apb_reset_pulse,table_write_at_apb_reset",
                          "+test=r7_seed,registers,age,reuse_age_zero,reuse_age_one",
                          "+test=notice_holds_finish,stall_on_write,release_gap,forward_edge_6,software_waits,release_neighbour"]},
   "spec": "doc/plan.rst",

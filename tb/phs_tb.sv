@@ -3196,6 +3196,155 @@ module phs_tb;
     check_drained("apb_reset_pulse");
   endtask
 
+  // Headers of new messages on every cycle, each dispatched at once, so that the dispatch
+  // reads the handler table in every cycle. Slots run from four cycles ahead, skip
+  // stream_gap and end at stream_until, which the caller may move while the stream runs.
+  bit [23:0] stream_base;
+  int stream_sent;
+  longint stream_gap;
+  longint stream_until;
+
+  task automatic header_stream();
+    longint slot;
+    bit [5:0] index;
+    stream_sent = 0;
+    slot = cycle + 4;
+    while (slot <= stream_until) begin
+      if (slot != stream_gap) begin
+        case (stream_sent % 4)
+          0: index = 10;
+          1: index = 20;
+          default: index = 6'(stream_sent % 4 - 2);
+        endcase
+        send_header(stream_base + 24'(stream_sent), index, slot);
+        stream_sent++;
+      end
+      slot++;
+      @(posedge clk);
+    end
+  endtask
+
+  // An HT_WRITE of entry 10 waits for the table while headers keep it busy, and apb_rst_n
+  // pulses between apb_clk edges; the master drops the write. An access in the first
+  // apb_clk cycle after the pulse may be taken only once entry 10 has been written whole
+  // with the staged words, and ends with its own effect.
+  // round 0: HT_WRITE of entry 20, headers stop 60 cycles after the pulse
+  // round 1: the same, with a one-cycle gap 37 cycles after the pulse, about when that
+  //          access reaches the clk domain, and headers on to 200 cycles
+  // round 2: HT_DATA0 write, headers stop 60 cycles after the pulse
+  task automatic test_table_write_at_apb_reset();
+    bit [255:0] staged;
+    bit [31:0] first_word;
+    bit [31:0] rdata;
+    bit error;
+    bit completed;
+    realtime start;
+    int answer_edges;
+    longint rise;
+    bit [23:0] id;
+    string what;
+    power_up(2);
+    enable_block();
+    for (int round = 0; round < 3; round++) begin
+      what = $sformatf("table_write_at_apb_reset: round %0d", round);
+
+      // old entries 10 and 20; the HT_WRITE of entry 20 runs on a free table and gives the
+      // apb_clk edges from its setup phase to apb_pready
+      entry_value[10] = make_entry(10, 1 + round);
+      write_entry(10, entry_value[10]);
+      entry_value[20] = make_entry(20, 1 + round);
+      for (int word = 0; word < 8; word++) reg_write(HT_DATA + 12'(4 * word), entry_value[20][32 * word +: 32]);
+      @(posedge apb_clk);
+      start = $realtime;
+      model.table_write_begin(20, entry_value[20], cycle);
+      apb_transfer(1, HT_WRITE, 32'd20, 4'hf, 1, rdata, error, completed);
+      if (!completed || error) fail($sformatf("%s: HT_WRITE of entry 20 on a free table failed", what));
+      apply_write(HT_WRITE, 32'd20, 4'hf);
+      answer_edges = int'(($realtime - start) / 10.0);
+
+      // new words for entry 10
+      staged = make_entry(10, 8 + round);
+      for (int word = 0; word < 8; word++) reg_write(HT_DATA + 12'(4 * word), staged[32 * word +: 32]);
+      first_word = {8'd10, 8'(8 + round), 16'hbb00};
+
+      hold_everything = 1;
+      stream_base = 24'h610000 + 24'(512 * round);
+      stream_gap = -1;
+      stream_until = cycle + 100000;
+      fork
+        header_stream();
+        begin
+          clk_cycles(20);
+          @(posedge apb_clk);
+          model.table_write_begin(10, staged, cycle);
+          apb_psel <= 1'b1;
+          apb_penable <= 1'b0;
+          apb_pwrite <= 1'b1;
+          apb_paddr <= HT_WRITE;
+          apb_pwdata <= 32'd10;
+          apb_pstrb <= 4'hf;
+          apb_pprot <= 3'b010;
+          @(posedge apb_clk);
+          apb_penable <= 1'b1;
+
+          // two edges past the point where a write on a free table has ended, so the clk
+          // domain has taken this one and only the table holds it back
+          repeat (answer_edges + 1) begin
+            @(posedge apb_clk);
+            if (apb_pready) fail($sformatf("bench error, %s: HT_WRITE of entry 10 ended before apb_rst_n, the headers left the table free", what));
+          end
+          #1.0;
+          apb_rst_n = 1'b0;
+          apb_idle();
+          #3.0;
+          apb_rst_n = 1'b1;
+          rise = cycle;
+          if (round == 1) begin
+            stream_gap = rise + 37;
+            stream_until = rise + 200;
+          end else begin
+            stream_until = rise + 60;
+          end
+
+          // first access after the pulse
+          if (round < 2) begin
+            model.table_write_begin(20, staged, cycle);
+            apb_transfer(1, HT_WRITE, 32'd20, 4'hf, 1, rdata, error, completed);
+          end else begin
+            apb_transfer(1, HT_DATA, first_word, 4'hf, 1, rdata, error, completed);
+          end
+          if (!completed) fail($sformatf("%s: the access in the first apb_clk cycle after apb_rst_n never ended", what));
+          if (error) fail($sformatf("%s: the access in the first apb_clk cycle after apb_rst_n ended with pslverr", what));
+
+          // entry 10 was written before that access was taken
+          model.table_write(10, staged, apb_end_cycle);
+          ht_write_shadow = 32'd10;
+          if (round < 2) apply_write(HT_WRITE, 32'd20, 4'hf);
+          else apply_write(HT_DATA, first_word, 4'hf);
+          $display("%s: the first access ended %0d clk cycles after apb_rst_n rose, %0d headers sent",
+                   what, apb_end_cycle - rise, stream_sent);
+        end
+      join
+      if (stream_sent > 380) fail($sformatf("bench error, %s: %0d headers fill the sets of the check messages", what, stream_sent));
+
+      // registers as the two accesses left them
+      reg_expect(HT_WRITE, ht_write_shadow, what);
+      for (int word = 0; word < 8; word++) reg_expect(HT_DATA + 12'(4 * word), ht_data_shadow[word], what);
+
+      // every field of entries 10 and 20 through whole messages, then drain
+      hold_everything = 0;
+      release_everything(cycle + 2);
+      for (int message = 0; message < stream_sent; message++) send_completion(stream_base + 24'(message));
+      for (int message = 0; message < 4; message++) begin
+        id = stream_base + 24'(500 + message);
+        send_header(id, message % 2 ? 6'd20 : 6'd10);
+        send_payload(id);
+        send_completion(id);
+      end
+      check_drained(what);
+    end
+  endtask
+
   // rst_n falls at every point of a THRESH or ID read: the read ends with pslverr, or
   // without it and with the register's value
   task automatic test_read_at_reset();
@@ -3763,6 +3912,14 @@ module phs_tb;
     end
   end
 
+  initial begin
+    forever begin
+      wait (test_number != test_done && running == 48);
+      test_table_write_at_apb_reset();
+      test_done = test_number;
+    end
+  end
+
   function automatic int known_test(string name);
     case (name)
       "workload": return 1;
@@ -3812,6 +3969,7 @@ module phs_tb;
       "apb_reset_pulse": return 45;
       "read_at_reset": return 46;
       "answer_at_reset": return 47;
+      "table_write_at_apb_reset": return 48;
       default: return 0;
     endcase
   endfunction
