@@ -57,6 +57,46 @@ if {$setup >= 0 && $hold >= $hold_margin && $slew_slack_pct >= $slew_trigger_pct
         return $found
     }
     set before [net_shapes]
+
+    # The router can stop with DRT-1231 on a pin next to a new cell, on a net that the repair did not
+    # touch (a flop's SE pin beside two new buffers). The nets of the pins that it names lose their
+    # wires and the route runs again, three times at most.
+    proc route_again {report} {
+        for {set attempt 1} {$attempt <= 3} {incr attempt} {
+            utl::teeStringBegin
+            set failed [catch {detailed_route -output_drc $report -droute_end_iter 16 -verbose 1} message]
+            set log [utl::teeStringEnd]
+            if {!$failed} {
+                return
+            }
+            set pins [regexp -all -inline {Pin (\S+) does not have access point} $log]
+            if {![string match *DRT-1231* $message] || ![llength $pins]} {
+                error $message
+            }
+            global_route -start_incremental
+            set cleared {}
+            foreach {line pin} $pins {
+                set split [string last / $pin]
+                set name [string range $pin 0 [expr {$split - 1}]]
+                set inst [[ord::get_db_block] findInst $name]
+                if {$inst eq "NULL"} {
+                    set inst [[ord::get_db_block] findInst [string map {\\ {}} $name]]
+                }
+                if {$inst eq "NULL"} {
+                    error "eco: DRT-1231 names $pin, which is not in the database"
+                }
+                set net [[$inst findITerm [string range $pin [expr {$split + 1}] end]] getNet]
+                if {$net ne "NULL" && [$net getWire] ne "NULL"} {
+                    odb::dbWire_destroy [$net getWire]
+                    lappend cleared [$net getName]
+                }
+            }
+            global_route -end_incremental
+            puts "eco: DRT-1231 on [expr {[llength $pins] / 2}] pins, wires of [llength $cleared] nets destroyed ([join $cleared {, }]), routed again"
+        }
+        error "eco: detailed routing stopped with DRT-1231 three times"
+    }
+
     set masters {}
     foreach inst [[ord::get_db_block] getInsts] {
         dict set masters [$inst getName] [[$inst getMaster] getName]
@@ -107,7 +147,7 @@ if {$setup >= 0 && $hold >= $hold_margin && $slew_slack_pct >= $slew_trigger_pct
     }
     global_route -end_incremental
     set report build/flow/reports/[file tail [file rootname $::env(ECO_DB)]]_drc.rpt
-    detailed_route -output_drc $report -droute_end_iter 16 -verbose 1
+    route_again $report
     puts "eco: $figures before the repair; $rerouted nets routed again"
 
     # The router can hold on to a few violations for many passes (one M3 spacing for 23 passes).
@@ -129,7 +169,7 @@ if {$setup >= 0 && $hold >= $hold_margin && $slew_slack_pct >= $slew_trigger_pct
             break
         }
         puts "eco: $cleared nets with violations routed again"
-        detailed_route -output_drc $report -droute_end_iter 16 -verbose 1
+        route_again $report
     }
 }
 
