@@ -62,6 +62,11 @@ Its cells, placement, wiring and scan chains are new, so its views replace relea
 in full, and the timing models and parasitics must be read again at the chip level.
 Commit 57c680a mends four faults of release 1.3's RTL and writes new views in full, but its
 layout is not signed off (record 25), so release 1.3's views stay the ones to integrate.
+The later mends of the APB crossing (a second decision after a short ``rst_n`` pulse, and
+an access taken while a handler-table write from before an ``apb_rst_n`` pulse still waits)
+have no signed-off layout either (record 26). Release 1.3 has all six faults. With it,
+``rst_n`` should not be pulsed while an APB access is in flight, and ``apb_rst_n`` not
+while a handler-table write is waiting for the table.
 
 Each timing model is written in an OpenROAD session that has only its own corner loaded.
 With several corners loaded, the fast model takes the slow clock-to-output and hides hold

@@ -122,6 +122,16 @@ Left open at 57c680a:
 - Case F1 of the design review: a second decision of an APB access after a short
   ``rst_n`` pulse, which can change the read data as the APB side takes it.
 
+Later commits, also not released, mend both crossing faults of the design review (F1 at
+f1da82d, F2 at 1ebd367), each with a bench case that fails before its mend
+(``answer_at_reset``, ``table_write_at_apb_reset``), and change the flow for the two clock
+misses: the descriptor input registers are held beside the west pins during global
+placement, and the tree stage also splits a clock net that reaches a flop more than
+30 um from its driver (0b7798a). Their development layouts (record 26) met both clock
+limits by the flow's own readings at the routed stage, but the ECO rounds of the second
+one stopped with DRT-1231 and left routing violations, so no sign-off run was made on
+them.
+
 Release 1.3
 -----------
 

@@ -10,9 +10,13 @@ table and counters. The block is one flat level, `baltoro_phs`, on ASAP7 with th
 yield-approved cell list, at 833 MHz (1.20 ns), with 13 SRAM macros on an L-shaped outline,
 full scan, clock gating and spare cells for metal-only changes. The current release is
 1.3: commit 9023216, signed off by its release run, record 23. The RTL at 57c680a mends
-four faults of release 1.3 against the interface and is laid out again (record 25), but
-that layout is not signed off: its clock-pin slew and port-register skew miss their
-limits, and both stand in signoff/pending.
+four faults of release 1.3 against the interface and was laid out again (record 25), but
+that layout missed the clock-pin slew and port-register skew limits. Later commits mend two
+faults of the APB crossing and change the placement and clock-tree stages for those two
+misses (record 26). Their development layouts met both clock limits by the flow's own
+readings, but the ECO rounds of the second stopped in the router (DRT-1231) and left
+routing violations, so no layout after release 1.3 is signed off, and the items stand in
+signoff/pending.
 
 ![Routed layout by unit, with the clock tree and the spare groups, drawn by the run of record 25 at 57c680a from its final database](runs/pictures/25_routed.png)
 
@@ -104,28 +108,33 @@ Closed: every target in the table for release 1.3, both aims of release 1.3, the
 review's findings up to release 1.3 ("Baltoro-PHS design review", doc/design_review.rst),
 and release 1.3's run. The four RTL faults of release 1.3 are mended at 57c680a, each with
 a bench case that fails on release 1.3's RTL and passes on the mended RTL, and the bench
-again checks that `scan_out` is 0 in functional use (records 24 and 25). Open, each with
-its figure and record:
+again checks that `scan_out` is 0 in functional use (records 24 and 25). The two faults of
+the APB crossing in the design review are mended, F1 at f1da82d and F2 at 1ebd367, each
+with a bench case that fails before its mend (`answer_at_reset`, `table_write_at_apb_reset`).
+Open, each with its figure and record:
 
-- The layout of 57c680a is not signed off. Its clock-pin slew at TT is 77.1 ps against
-  60 ps, on one release-buffer clock gate's leaf net that reaches two groups of flops
-  about 30 um apart, and its port registers sit up to 69.7 ps from the mean clock arrival
-  against 60 ps, at descriptor-register entries placed near the south arm behind a
-  slew-split buffer. Both stand in signoff/pending. The development layout of nearly the
-  same RTL met both (53.5 and 40.1 ps), so the tree stage does not hold them by
-  construction (records 24 and 25).
-- Its record item failed too: its wire length, 403,122 um, was 4.3% below the rows that
-  the development layout had written. The rows were renewed from its own database
-  (record 25).
-- The review of the repairs found one case open (F1 in the design review): after a short
-  `rst_n` pulse the `clk` side can decide an APB access a second time while the APB side
-  takes the first answer, which in silicon can return a mixed word without an error.
+- No layout after release 1.3 is signed off. The last sign-off run (record 25, 57c680a)
+  missed the clock-pin slew at TT (77.1 ps against 60 ps) and the port-register skew at SS
+  (69.7 ps against 60 ps). Both stand in signoff/pending. The flow now holds the
+  descriptor input registers beside the west pins and splits any clock net that reaches a
+  flop more than 30 um from its driver (0b7798a). In the development layouts of record 26
+  the port registers' arrivals lay within 16 ps of their mean and the worst clock-pin
+  slew was 38.1 ps, read on the routed database with the flow's extraction, which gave
+  53.6 ps where sign-off gave 53.5 ps on record 24's layout. No sign-off run has judged
+  them.
+- The ECO rounds on the routed database of 1ebd367 stopped with DRT-1231 (a pin without
+  an access point) in each round, on pins that the round had not changed. The stage now
+  destroys the named pins' wires and routes again in the same session (f4d7f8b), but the
+  failed route leaves the database without wires, and the full route that follows stays
+  at about 360 violations. This stands in signoff/pending. A new session from a database
+  written before the route is the next step (record 26).
 - Typical-only macro views: every power and IR figure, and the timing of every path
   through a macro, are estimates (records 23 and 25).
 - The recovery stage's closing timing summary in its func session reads -693.2 ps of
   setup at SS in record 25 (-713.3 ps in record 23), while a fresh session on the written
   database reads -22.1 ps. The fresh session's figures are used, and the cause is not
-  found. The development layout of record 24 did not show it.
+  found. The development layout of record 24 did not show it, and the second development
+  layout of record 26 did (-522.0 ps against +21.5 ps).
 - The RTL comparison proves 29,441 of 29,442 points and rests one register's next state
   (`u_release.closing[62]`) on 20,000 random cycles (record 25).
 - The DRC deck runs on a drawn sample of the die's windows (54 of 266 in record 25).
