@@ -127,10 +127,11 @@ f1da82d, F2 at 1ebd367), each with a bench case that fails before its mend
 (``answer_at_reset``, ``table_write_at_apb_reset``), and change the flow for the two clock
 misses: the descriptor input registers are held beside the west pins during global
 placement, and the tree stage also splits a clock net that reaches a flop more than
-30 um from its driver (0b7798a). Their development layouts (record 26) met both clock
-limits by the flow's own readings at the routed stage, but the ECO rounds of the second
-one stopped with DRT-1231 and left routing violations, so no sign-off run was made on
-them.
+30 um from its driver (0b7798a). In the development layout of 1ebd367 (record 26),
+sign-off's clocks check met both limits (16.7 ps of port-register skew at SS and 21.6 ps of
+clock-pin slew at TT), but its routing check found two M1 spacing markers, the ECO rounds
+stopped with DRT-1231 and recovered only by a full route each, and no clean ``make
+signoff`` has run on this flow.
 
 Release 1.3
 -----------

@@ -31,5 +31,5 @@ run,record,num_cores,stage_reached,wns_ps,tns_ns,hold_ps,overflow,drc,cell_area_
 30,24_rtl_repairs_development.rst,32,flow to GDS and sign-off,18.9,0.0,10.3,0,0,6781.9,48634,development build at 699cea9 (spares released for the shift hold repair): 27 passed and the record item failed on wire length +4.7%; rows renewed with --record; the four-state simulation could not compile the RTL (fixed in 57c680a)
 31,25_rtl_repairs_signoff.rst,32,make signoff from a clean clone,3.4,0.0,11.8,0,0,6697.8,48023,run at 57c680a (RTL repairs): SIGNOFF FAIL on clocks (slew 77.1 ps and port-register skew 69.7 ps against 60) and on record (wire length -4.3% against record 24's rows); every other check and the own scripts passed; not a release; rows renewed with --record
 32,26_crossing_and_port_registers_development.rst,32,5_2_detail_route,-2.8,-0.003,4.2,0,0,,,development layout of 0b7798a (F1 mended; descriptor input registers beside the west pins; clock nets split beyond 30 um): stopped after detailed routing for the F2 mend; routed readings: port registers within 16 ps of their mean and 21.4 ps of clock-pin slew at a flop
-33,26_crossing_and_port_registers_development.rst,32,5_3_eco_2,21.5,0.0,10.5,0,228,,,development layout of 1ebd367 (F1 and F2 mended): each ECO round stopped with DRT-1231 on a scan pin of an unchanged flop; the same-session retry of f4d7f8b left 366 routing violations after the first round and 228 after the second
+33,26_crossing_and_port_registers_development.rst,32,flow to GDS and sign-off clocks slack routing,18.9,0.0,9.7,0,2,,,development layout of 1ebd367 (F1 and F2 mended) with the ECO retry of f4d7f8b: every ECO round stopped with DRT-1231 on a scan pin and ended only by a full route (about 50 min each); sign-off clocks met (port skew 16.7 ps; clock-pin slew 21.6 ps) and slack passed; routing failed on 2 M1 spacing markers held since detailed routing; the other checks not run
 34,26_crossing_and_port_registers_development.rst,32,5_3_recover,,,,,,,,make signoff at 8853a11 stopped in its recovery stage: its database is that of run 33

@@ -13,12 +13,12 @@ full scan, clock gating and spare cells for metal-only changes. The current rele
 four faults of release 1.3 against the interface and was laid out again (record 25), but
 that layout missed the clock-pin slew and port-register skew limits. Later commits mend two
 faults of the APB crossing and change the placement and clock-tree stages for those two
-misses (record 26). Their development layouts met both clock limits by the flow's own
-readings, but the ECO rounds of the second stopped in the router (DRT-1231) and left
-routing violations, so no layout after release 1.3 is signed off, and the items stand in
-signoff/pending.
+misses. In the development layout of 1ebd367 (record 26) sign-off's clocks check met both
+limits (16.7 ps of port-register skew, 21.6 ps of clock-pin slew) and its slack check
+passed, but its routing check found two M1 spacing markers, and no clean `make signoff`
+has run on the current flow, so no layout after release 1.3 is signed off.
 
-![Routed layout by unit, with the clock tree and the spare groups, drawn by the run of record 25 at 57c680a from its final database](runs/pictures/25_routed.png)
+![Routed layout by unit, with the clock tree and the spare groups, drawn by `make pictures` from the final database of record 26's development layout of 1ebd367 (not signed off); the lookup's descriptor input registers stand in the column east of the context macros](runs/pictures/26_routed.png)
 
 ## Targets and results
 
@@ -58,8 +58,8 @@ runs what CI runs through `.ci/run`: `signoff run signoff/baltoro_phs.toml --onl
 lock,design,bench,coverage,mutants`, the spill-enable mutants, the flow through placement
 and the spare cells with the early sign-off on that database, the own checks each with
 bad inputs that they must reject, the corner-repair cases of the metal-only change stages,
-and the four-state, macro clock-gate and scan shift simulations. It took 656 s (12 of 12
-steps passed) at commit 57c680a, from a clean clone with an empty HOME and a layout run
+and the four-state, macro clock-gate and scan shift simulations. It took 661 s (12 of 12
+steps passed) at commit 0805a2e, from a clean clone with an empty HOME and a layout run
 beside it, and ends with a line `ci: N passed, N failed`.
 
 | Command | What it does |
@@ -113,21 +113,21 @@ the APB crossing in the design review are mended, F1 at f1da82d and F2 at 1ebd36
 with a bench case that fails before its mend (`answer_at_reset`, `table_write_at_apb_reset`).
 Open, each with its figure and record:
 
-- No layout after release 1.3 is signed off. The last sign-off run (record 25, 57c680a)
-  missed the clock-pin slew at TT (77.1 ps against 60 ps) and the port-register skew at SS
-  (69.7 ps against 60 ps). Both stand in signoff/pending. The flow now holds the
-  descriptor input registers beside the west pins and splits any clock net that reaches a
-  flop more than 30 um from its driver (0b7798a). In the development layouts of record 26
-  the port registers' arrivals lay within 16 ps of their mean and the worst clock-pin
-  slew was 38.1 ps, read on the routed database with the flow's extraction, which gave
-  53.6 ps where sign-off gave 53.5 ps on record 24's layout. No sign-off run has judged
-  them.
-- The ECO rounds on the routed database of 1ebd367 stopped with DRT-1231 (a pin without
-  an access point) in each round, on pins that the round had not changed. The stage now
-  destroys the named pins' wires and routes again in the same session (f4d7f8b), but the
-  failed route leaves the database without wires, and the full route that follows stays
-  at about 360 violations. This stands in signoff/pending. A new session from a database
-  written before the route is the next step (record 26).
+- No layout after release 1.3 is signed off. The last full sign-off run (record 25,
+  57c680a) missed the clock-pin slew at TT (77.1 ps against 60 ps) and the port-register
+  skew at SS (69.7 ps against 60 ps). The flow now holds the descriptor input registers
+  beside the west pins and splits any clock net that reaches a flop more than 30 um from
+  its driver (0b7798a). Sign-off's clocks, slack and routing checks on the development
+  layout of 1ebd367 (record 26) read 16.7 ps and 21.6 ps for those two figures, +18.9 ps
+  of setup and +9.7 ps of hold, and two M1 spacing markers that the detailed router held
+  for 60 passes, next to the context macros. The markers stand in signoff/pending. The
+  other checks did not run on that build.
+- The ECO rounds on that routed database stopped with DRT-1231 (a pin without an access
+  point) in each round, on scan pins of flops that the round had not changed. The stage
+  now destroys the named pins' wires and routes again in the same session (f4d7f8b). That
+  ends, but the failed route leaves the database without wires, so each round takes about
+  50 minutes for a full route. A retry in a new session from a database written before
+  the route is faster but needs several retries (record 26).
 - Typical-only macro views: every power and IR figure, and the timing of every path
   through a macro, are estimates (records 23 and 25).
 - The recovery stage's closing timing summary in its func session reads -693.2 ps of
