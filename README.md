@@ -22,33 +22,35 @@ has run on the current flow, so no layout after release 1.3 is signed off.
 
 ## Targets and results
 
-The figures of 57c680a are from record 25: `make signoff` from a clean clone, beside the
+The figures of 1ebd367 are from record 26: sign-off's clocks, slack and routing checks alone,
+on the development build of that commit with the flow of f4d7f8b, and the bench on the RTL
+at c44f4ca. The figures of 57c680a are from record 25: `make signoff` from a clean clone, beside the
 locked limits, on 8 threads, which gave SIGNOFF FAIL for `baltoro_phs` (27 passed, clocks
 and record failed) with every own script passing. Release 1.3's are from record 23, the
 same kind of run at 9023216, which gave SIGNOFF PASS. Power, IR drop and every path through a macro
 are estimates, since the macros have typical-only Liberty views.
 
-| Target | Limit or aim | 57c680a, not signed off (record 25) | Release 1.3 (record 23) | Source |
-|---|---|---|---|---|
-| Setup, `clk` at SS (0.63 V, 100 C), 5% OCV, both modes | met | +3.4 ps | +20.2 ps | sign-off slack |
-| Hold at SS, TT and FF, both modes | met | +11.8 ps (a scan link at FF) | +10.5 ps (a scan link at FF) | sign-off slack |
-| Sustained dispatch rate | at least 400 Gb/s | 424.1 Gb/s | 424.1 Gb/s | bench `+test=workload` |
-| One long message at line rate during its header handler | at least 400 Gb/s | 454.9 Gb/s | 454.9 Gb/s | bench `+test=long_message` |
-| Latency, accepted payload to `dsp_valid` | at most 8 cycles | 7 cycles | 7 cycles | bench `+test=latency` |
-| Placed cells | about 48,000 | 48,023 with 665 spares | 47,887 with 684 spares | sign-off, own spare check |
-| Spare cells | about 1 to 2% of the placed cells | 35 groups of 19 cells (665), 1.4%; every row point within 57.5 um of each kind; spare flops on ungated `clk` leaves and scanned | 36 groups of 19 cells, 1.4%; every row point within 56.5 um of each kind | own spare check |
-| Excluded cells in any netlist, every cell on a clock net | none | none in the thirteen netlists | none | own audit |
-| SLVT share | at most 28% | 0.8% (403 cells) | 0.9% (447 cells) | own check, final netlist |
-| Static IR drop per rail | at most 3% | 1.45% VDD, 1.36% VSS | 1.45% VDD, 1.36% VSS | sign-off ir |
-| Clock-pin slew at TT | at most 60 ps | **77.1 ps, missed** (8 pins; pending) | 51.3 ps | sign-off clocks |
-| Port registers against the mean clock arrival | within 60 ps | **69.7 ps, missed** (30 registers; pending) at SS | 18.5 ps at SS | sign-off clocks |
-| Slew, capacitance, fanout | Liberty and SDC limits | met | met | sign-off electrical |
-| Outline | 25,326 um2 box at most, L fixed at RTL freeze | 188.352 x 134.460 um box, notch 75.168 x 60.480 um | the same | sign-off goals, own floorplan check |
-| Final netlist against the RTL | proved | 29,441 of 29,442, one on random cycles | 29,444 of 29,445, one on random cycles | sign-off rtl |
-| DRC, LVS, routing, grid, placement, macros, equivalence, gate simulation, crossings | clean | clean | clean | sign-off |
-| Four-state reset, scan shift through eight chains, macro clock gating | pass | pass | pass | own scripts |
-| Workload power | aim of release 1.3: at least 5% below release 1.1's 114.8 mW | 68.7 mW (-40.1%) | 68.7 mW (-40.2%) | sign-off power |
-| Hold buffers on scan links | aim of release 1.3: at least three quarters fewer than release 1.1's 2,977 | not measured (`make hold-report` was not run on this layout) | 470 (-84%) | `make hold-report` |
+| Target | Limit or aim | 57c680a, not signed off (record 25) | Release 1.3 (record 23) | 1ebd367 development build, partial sign-off (record 26) | Source |
+|---|---|---|---|---|---|
+| Setup, `clk` at SS (0.63 V, 100 C), 5% OCV, both modes | met | +3.4 ps | +20.2 ps | +18.9 ps | sign-off slack |
+| Hold at SS, TT and FF, both modes | met | +11.8 ps (a scan link at FF) | +10.5 ps (a scan link at FF) | +9.7 ps (a scan link at FF) | sign-off slack |
+| Sustained dispatch rate | at least 400 Gb/s | 424.1 Gb/s | 424.1 Gb/s | 424.1 Gb/s (bench on the RTL) | bench `+test=workload` |
+| One long message at line rate during its header handler | at least 400 Gb/s | 454.9 Gb/s | 454.9 Gb/s | 454.9 Gb/s (bench on the RTL) | bench `+test=long_message` |
+| Latency, accepted payload to `dsp_valid` | at most 8 cycles | 7 cycles | 7 cycles | 7 cycles (bench on the RTL) | bench `+test=latency` |
+| Placed cells | about 48,000 | 48,023 with 665 spares | 47,887 with 684 spares | not run | sign-off, own spare check |
+| Spare cells | about 1 to 2% of the placed cells | 35 groups of 19 cells (665), 1.4%; every row point within 57.5 um of each kind; spare flops on ungated `clk` leaves and scanned | 36 groups of 19 cells, 1.4%; every row point within 56.5 um of each kind | not run | own spare check |
+| Excluded cells in any netlist, every cell on a clock net | none | none in the thirteen netlists | none | not run | own audit |
+| SLVT share | at most 28% | 0.8% (403 cells) | 0.9% (447 cells) | not run | own check, final netlist |
+| Static IR drop per rail | at most 3% | 1.45% VDD, 1.36% VSS | 1.45% VDD, 1.36% VSS | not run | sign-off ir |
+| Clock-pin slew at TT | at most 60 ps | **77.1 ps, missed** (8 pins) | 51.3 ps | 21.6 ps | sign-off clocks |
+| Port registers against the mean clock arrival | within 60 ps | **69.7 ps, missed** (30 registers) at SS | 18.5 ps at SS | 16.7 ps at SS | sign-off clocks |
+| Slew, capacitance, fanout | Liberty and SDC limits | met | met | not run | sign-off electrical |
+| Outline | 25,326 um2 box at most, L fixed at RTL freeze | 188.352 x 134.460 um box, notch 75.168 x 60.480 um | the same | the same | sign-off goals, own floorplan check |
+| Final netlist against the RTL | proved | 29,441 of 29,442, one on random cycles | 29,444 of 29,445, one on random cycles | not run | sign-off rtl |
+| DRC, LVS, routing, grid, placement, macros, equivalence, gate simulation, crossings | clean | clean | clean | **routing: 2 M1 spacing markers** (pending); the rest not run | sign-off |
+| Four-state reset, scan shift through eight chains, macro clock gating | pass | pass | pass | not run | own scripts |
+| Workload power | aim of release 1.3: at least 5% below release 1.1's 114.8 mW | 68.7 mW (-40.1%) | 68.7 mW (-40.2%) | not run | sign-off power |
+| Hold buffers on scan links | aim of release 1.3: at least three quarters fewer than release 1.1's 2,977 | not measured (`make hold-report` was not run on this layout) | 470 (-84%) | not run | `make hold-report` |
 
 ## Using it
 
@@ -63,7 +65,7 @@ steps passed) at commit 0805a2e, from a clean clone with an empty HOME and a lay
 beside it, and ends with a line `ci: N passed, N failed`.
 
 | Command | What it does |
-|---|---|
+|---|---|---|
 | `make signoff` | clean flow to GDS, hand-off views, every sign-off check, own checks, final timing, pictures, simulations and mutants; the release run |
 | `make flow-all` | the flow to `build/flow/6_final.gds`, one script per stage, restarting at the first stage whose inputs changed |
 | `make handoff` | GDS, LEF, netlists, SPEF, Liberty at SS, TT and FF, SDC of both modes, pin order, scan chains and spare list in `build/handoff` ("Baltoro-PHS integration notes", doc/integration.rst) |
@@ -80,7 +82,7 @@ Python 3, rumur for `make model`, and the ASAP7 platform of OpenROAD-flow-script
 ## Contents
 
 | Folder | |
-|---|---|
+|---|---|---|
 | `rtl/` | SystemVerilog RTL, one module per file; top `baltoro_phs` |
 | `models/` | simulation models of the two SRAM macros, with their LEF pins |
 | `tb/` | top-level self-checking testbench and its reference model |
