@@ -113,8 +113,9 @@ inside the block on its own clock. What a reset of one domain alone does at the 
    * - ``rst_n`` alone
      - ``in_ready``, ``cmp_ready`` and ``dsp_valid`` fall with the reset, before any clock
        edge, and stay low through the 128-cycle initialization sweep after it rises. An APB
-       access during the reset or the sweep ends with ``apb_pslverr`` within three
-       ``apb_clk`` cycles of its setup phase and has no effect, except a ``STATUS`` read.
+       access during the reset or the sweep takes at most four ``apb_clk`` cycles, its
+       setup phase included, ends with ``apb_pslverr`` and has no effect, except a
+       ``STATUS`` read.
        An access in flight when the reset falls ends with ``apb_pslverr``, or normally with
        the answer that came before the reset. ``in_ready`` stays low after the sweep until
        software sets ``CTRL.enable``, and software polls ``STATUS.ready`` for the sweep's

@@ -596,9 +596,9 @@ cleared the logic behind them, four ``clk`` edges after ``rst_n`` rises. After `
 rises, an initialization sweep of 128 cycles marks every context invalid. The ports stay not ready
 until it has ended. ``CTRL.enable`` is then 0, so ``cmp_ready`` rises and ``in_ready``
 stays low until software sets enable. The handler table keeps its contents. An APB access
-during the reset or the sweep ends with ``apb_pslverr`` within three ``apb_clk`` cycles of
-its setup phase and has no effect, except a read of ``STATUS``, which returns 0 and no
-error. An access in flight when ``rst_n`` falls ends with ``apb_pslverr``, or normally
+during the reset or the sweep takes at most four ``apb_clk`` cycles, its setup phase
+included, ends with ``apb_pslverr`` and has no effect, except a read of ``STATUS``, which
+returns 0 and no error. An access in flight when ``rst_n`` falls ends with ``apb_pslverr``, or normally
 with the ``clk`` side's answer if that came before the reset. The ``clk`` side decides an
 access once, and a request still high when its reset ends is not taken again. The APB
 side takes an answer two ``apb_clk`` edges after it arrives, so an access ends normally

@@ -63,8 +63,9 @@ A reset of one domain alone behaves as "Baltoro-PHS interface" states under Rese
 short, ``rst_n`` alone returns the whole ``clk`` domain to its defaults (contexts, pending
 store, loads, dispatch queue, registers and counters) but keeps the handler table. A
 sweep of 128 cycles then marks the 512 contexts invalid, with the ports held not ready,
-and the block comes out of it with enable at 0. APB accesses during the reset and the
-sweep end with an error within three ``apb_clk`` cycles, except a read of ``STATUS``. Completion events are
+and the block comes out of it with enable at 0. An APB access during the reset or the
+sweep takes at most four ``apb_clk`` cycles, its setup phase included, ends with
+``apb_pslverr`` and has no effect, except a read of ``STATUS``. Completion events are
 discarded while enable is 0, and software sets enable only after the handlers started
 before the reset have drained, so a late event can never match a re-allocated context.
 ``apb_rst_n`` alone resets only the APB bus interface while the ``clk`` domain keeps its
