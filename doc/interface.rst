@@ -415,7 +415,9 @@ Registers
 ---------
 
 Every register lives in the ``clk`` domain. Each APB access crosses to the ``clk`` domain
-and back, so it takes about eight ``apb_clk`` cycles. Bits that are not named read 0 and
+and back, so it takes five ``apb_clk`` cycles, its setup phase included, or six when its
+setup phase comes right at the edge that ended the access before it. ``apb_pready`` is
+high in the last of them. An ``HT_WRITE`` also waits for its table cycle. Bits that are not named read 0 and
 ignore writes. A write applies ``apb_pstrb`` byte by byte. An access to an address that
 is not listed, and a write to a read-only register, end with ``apb_pslverr`` and have no
 effect.

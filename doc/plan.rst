@@ -73,9 +73,7 @@ registers and keeps running. Each side clears its handshake flops while the othe
 in reset, so a reset of either side can neither create an access nor lose one that the
 ``clk`` side has already applied. The ``clk`` side's own reset leaves its request
 synchronizer running and marks the request as seen, so a request that is still high when
-that reset ends is not decided again. Without this, a short ``rst_n`` pulse after an
-answer let the ``clk`` side decide the same read again in the sweep and change the word
-while the APB side was taking it.
+that reset ends is not decided again.
 
 Throughput
 ----------
