@@ -483,6 +483,7 @@ unset_dont_use [get_lib_cells */HB*]
 repair_timing -hold -hold_margin 10
 global_connect
 
+set_placement_padding -masters [lsort -unique [lmap cell [get_lib_cells */$padded_cells] {get_property $cell name}]] -left 1 -right 1
 detailed_placement
 optimize_mirroring
 check_placement -verbose

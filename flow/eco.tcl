@@ -58,6 +58,103 @@ if {$setup >= 0 && $hold >= $hold_margin && $slew_slack_pct >= $slew_trigger_pct
     }
     set before [net_shapes]
 
+    # A flop's SE and SI pins have an M2 strap, and the router may end an M2 wire on it. Where such an
+    # end lies on a gcell line, a fresh routing session puts the pin in the worker on that side while
+    # its access points lie in the next one, and stops with DRT-1231 (an SE pin of an unchanged flop,
+    # on a net of 5_2_detail_route.odb that no repair touched). Those nets lose their wires and are
+    # routed again.
+    proc clear_pin_stubs {} {
+        set block [ord::get_db_block]
+        set grid [$block getGCellGrid]
+        set lines_x {}
+        set lines_y {}
+        foreach x [$grid getGridX] {
+            dict set lines_x $x 1
+        }
+        foreach y [$grid getGridY] {
+            dict set lines_y $y 1
+        }
+
+        # M2 pin shapes of each master
+        set straps {}
+        foreach lib [[ord::get_db] getLibs] {
+            foreach master [$lib getMasters] {
+                foreach mterm [$master getMTerms] {
+                    foreach mpin [$mterm getMPins] {
+                        foreach box [$mpin getGeometry] {
+                            set layer [$box getTechLayer]
+                            if {$layer ne "NULL" && [$layer getName] eq "M2"} {
+                                dict lappend straps [$master getName] [$mterm getName] \
+                                    [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+                            }
+                        }
+                    }
+                }
+            }
+        }
+
+        # The same shapes placed, by net
+        set shapes {}
+        foreach inst [$block getInsts] {
+            set master [$inst getMaster]
+            if {![dict exists $straps [$master getName]]} continue
+            lassign [$inst getLocation] x0 y0
+            set orient [$inst getOrient]
+            foreach {term rect} [dict get $straps [$master getName]] {
+                set net [[$inst findITerm $term] getNet]
+                if {$net eq "NULL" || [$net getSigType] in {POWER GROUND} || [$net getWire] eq "NULL"} continue
+                lassign $rect x1 y1 x2 y2
+                if {$orient in {MY R180}} {
+                    lassign [list [expr {[$master getWidth] - $x2}] [expr {[$master getWidth] - $x1}]] x1 x2
+                }
+                if {$orient in {MX R180}} {
+                    lassign [list [expr {[$master getHeight] - $y2}] [expr {[$master getHeight] - $y1}]] y1 y2
+                }
+                dict lappend shapes [$net getName] [list [expr {$x0 + $x1}] [expr {$y0 + $y1}] [expr {$x0 + $x2}] [expr {$y0 + $y2}]]
+            }
+        }
+
+        # M2 wire points without a via, on a gcell line and on the net's own strap
+        set decoder [odb::dbWireDecoder]
+        set cleared 0
+        dict for {name rects} $shapes {
+            set net [$block findNet $name]
+            set wire [$net getWire]
+            $decoder begin $wire
+            set layer ""
+            set ends {}
+            set vias {}
+            while {[set opcode [$decoder next]] != $odb::dbWireDecoder_END_DECODE} {
+                if {$opcode in [list $odb::dbWireDecoder_PATH $odb::dbWireDecoder_JUNCTION $odb::dbWireDecoder_SHORT]} {
+                    set layer [[$decoder getLayer] getName]
+                } elseif {$opcode in [list $odb::dbWireDecoder_POINT $odb::dbWireDecoder_POINT_EXT]} {
+                    if {$layer eq "M2"} {
+                        lappend ends [lrange [$decoder getPoint] 0 1]
+                    }
+                } elseif {$opcode in [list $odb::dbWireDecoder_VIA $odb::dbWireDecoder_TECH_VIA]} {
+                    dict set vias [lrange [$decoder getPoint] 0 1] 1
+                    set layer [[$decoder getLayer] getName]
+                }
+            }
+            set stub 0
+            foreach point $ends {
+                lassign $point x y
+                if {[dict exists $vias $point] || !([dict exists $lines_x $x] || [dict exists $lines_y $y])} continue
+                foreach rect $rects {
+                    lassign $rect x1 y1 x2 y2
+                    if {$x >= $x1 && $x <= $x2 && $y >= $y1 && $y <= $y2} {
+                        set stub 1
+                    }
+                }
+            }
+            if {$stub} {
+                odb::dbWire_destroy $wire
+                incr cleared
+            }
+        }
+        return $cleared
+    }
+
     # The router can stop with DRT-1231 on a pin next to a new cell, on a net that the repair did not
     # touch (a flop's SE pin beside two new buffers). The nets of the pins that it names lose their
     # wires and the route runs again, three times at most.
@@ -122,6 +219,7 @@ if {$setup >= 0 && $hold >= $hold_margin && $slew_slack_pct >= $slew_trigger_pct
             lappend held $inst
         }
     }
+    set_placement_padding -masters [lsort -unique [lmap cell [get_lib_cells */$padded_cells] {get_property $cell name}]] -left 1 -right 1
     if {[catch {detailed_placement} message]} {
         puts "eco: placement with [llength $held] cells held failed ($message), so every cell may move"
         foreach inst $held {
@@ -145,7 +243,9 @@ if {$setup >= 0 && $hold >= $hold_margin && $slew_slack_pct >= $slew_trigger_pct
             incr rerouted
         }
     }
+    set stubs [clear_pin_stubs]
     global_route -end_incremental
+    puts "eco: $stubs nets with a wire end on a pin strap at a gcell line routed again"
     set report build/flow/reports/[file tail [file rootname $::env(ECO_DB)]]_drc.rpt
     route_again $report
     puts "eco: $figures before the repair; $rerouted nets routed again"
@@ -164,11 +264,12 @@ if {$setup >= 0 && $hold >= $hold_margin && $slew_slack_pct >= $slew_trigger_pct
             odb::dbWire_destroy [$net getWire]
             incr cleared
         }
+        set stubs [expr {$cleared > 0 ? [clear_pin_stubs] : 0}]
         global_route -end_incremental
         if {$cleared == 0} {
             break
         }
-        puts "eco: $cleared nets with violations routed again"
+        puts "eco: $cleared nets with violations and $stubs with a wire end on a pin strap at a gcell line routed again"
         route_again $report
     }
 }

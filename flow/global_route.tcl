@@ -33,6 +33,7 @@ unset_dont_use [get_lib_cells */HB*]
 # for over 20 minutes without finishing; the ECO rounds on the extracted database keep 10 ps too.
 repair_timing -hold -hold_margin 10
 global_connect
+set_placement_padding -masters [lsort -unique [lmap cell [get_lib_cells */$padded_cells] {get_property $cell name}]] -left 1 -right 1
 detailed_placement
 check_placement -verbose
 global_route -end_incremental -congestion_report_file build/flow/reports/congestion_repaired.rpt

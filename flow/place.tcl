@@ -47,6 +47,7 @@ estimate_parasitics -placement
 repair_timing -setup -setup_margin 10
 global_connect
 
+set_placement_padding -masters [lsort -unique [lmap cell [get_lib_cells */$padded_cells] {get_property $cell name}]] -left 1 -right 1
 detailed_placement
 optimize_mirroring
 check_placement -verbose

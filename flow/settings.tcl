@@ -41,6 +41,10 @@ set place_density 0.62
 # Descriptor input registers: their column's distance east of the context macros' halo
 set input_register_gap_um 2.0
 set clock_chains {clk {0 1 2 3 4 5 6} apb_clk {7}}
+# NAND5xp2 has its output strip 9 nm from its edge, so a via on that strip comes 17 nm from a
+# neighbour's pin, under M1's 18 nm spacing; the router held both such abutments of one layout for 60
+# passes. The legalizer keeps a free site on each side of it.
+set padded_cells NAND5xp2_*
 
 # Clock tree
 set clock_wire_layer M5

@@ -31,6 +31,7 @@ foreach inst $held_spares {
     $inst setDoNotTouch 1
 }
 global_connect
+set_placement_padding -masters [lsort -unique [lmap cell [get_lib_cells */$padded_cells] {get_property $cell name}]] -left 1 -right 1
 detailed_placement
 check_placement -verbose
 estimate_parasitics -placement
