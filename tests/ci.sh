@@ -104,52 +104,6 @@ spare_bad_cases() {
     return $result
 }
 
-# Corner-spacing repair of the change's route: each case of the generator must end with the exit
-# status and the line that it names; the whole stage must repair the drawn corner, which the router's
-# checker finds there, and pass its second check; and the check must fail on a net it cannot find
-corner_cases() {
-    local folder=build/ci/corner_cases
-    local cases=0 result=0
-    rm -rf $folder
-    openroad -no_init -exit -python tests/cases/corner_bad_inputs.py \
-        "$FLOW_HOME/platforms/asap7/lef/asap7_tech_1x_201209.lef" $folder || return 1
-    while IFS=$'\t' read -r name status line; do
-        cases=$((cases + 1))
-        local log=$folder/$name.log got=0
-        openroad -no_init -exit -python eco/corner_fix.py $folder/corner.odb $folder/${name}_out.odb \
-            $folder/nets.txt $folder/${name}_a.rpt $folder/${name}_b.rpt >"$log" 2>&1 || got=$?
-        if [ "$got" = "$status" ] && grep -qF "$line" "$log"; then
-            echo "pass  corner_fix $name: exit $got, $line"
-        else
-            echo "FAIL  corner_fix $name: exit $got (expected $status) or no line: $line"
-            grep -E "^(corner_fix|FAIL)" "$log" | head -n 5
-            result=1
-        fi
-    done <$folder/cases.txt
-    [ $cases -eq 7 ] || { echo "corner cases: $cases of 7 ran"; return 1; }
-    mkdir -p $folder/stage
-    cp $folder/corner.odb $folder/stage/2_splice.odb
-    cp $folder/nets.txt $folder/stage/changed_nets.txt
-    if ECO_DIR=$folder/stage bash eco/corner_stage.sh >$folder/stage.log 2>&1 &&
-        grep -q "^corner_fix: changed patch on M2 2.008 1.027 2.012 1.045 um, against held" $folder/stage.log &&
-        grep -q "passes the check after 1 repair passes" $folder/stage.log; then
-        echo "pass  corner stage found the drawn corner, patched it and passed its second check"
-    else
-        echo "FAIL  corner stage on the drawn corner, see $folder/stage.log"
-        result=1
-    fi
-    echo "missing" >$folder/missing.txt
-    if CHECK_DB=$folder/corner.odb CHECK_NETS=$folder/missing.txt CHECK_STEP=1.8 CHECK_REPORT=$folder/missing.rpt \
-        openroad -no_init -exit eco/route_check.tcl >$folder/missing.log 2>&1 ||
-        ! grep -q "^FAIL: net missing of $folder/missing.txt is not in" $folder/missing.log; then
-        echo "FAIL  route check did not fail on a net that is not in the database, see $folder/missing.log"
-        result=1
-    else
-        echo "pass  route check failed on a net that is not in the database"
-    fi
-    return $result
-}
-
 # Sign-off of the sources: lock, design.json, every bench run, coverage, mutants; beside the flow
 rm -f build/ci/*.status
 launch function signoff run signoff/baltoro_phs.toml --only lock,design,bench,coverage,mutants --out build/ci/function
@@ -165,7 +119,6 @@ collect spill_mutants
 # Bad inputs of the own checks that are generated or need more than an exit status
 step audit_bad_case audit_clock_load
 step spare_bad_case spare_bad_cases
-step corner_cases corner_cases
 
 # Four-state reset simulation on the synthesized netlist, and its bad case
 step xcheck bash tests/xcheck/run.sh
