@@ -33,3 +33,5 @@ run,record,num_cores,stage_reached,wns_ps,tns_ns,hold_ps,overflow,drc,cell_area_
 32,26_crossing_and_port_registers_development.rst,32,5_2_detail_route,-2.8,-0.003,4.2,0,0,,,development layout of 0b7798a (F1 mended; descriptor input registers beside the west pins; clock nets split beyond 30 um): stopped after detailed routing for the F2 mend; routed readings: port registers within 16 ps of their mean and 21.4 ps of clock-pin slew at a flop
 33,26_crossing_and_port_registers_development.rst,32,flow to GDS and sign-off clocks slack routing,18.9,0.0,9.7,0,2,,,development layout of 1ebd367 (F1 and F2 mended) with the ECO retry of f4d7f8b: every ECO round stopped with DRT-1231 on a scan pin and ended only by a full route (about 50 min each); sign-off clocks met (port skew 16.7 ps; clock-pin slew 21.6 ps) and slack passed; routing failed on 2 M1 spacing markers held since detailed routing; the other checks not run
 34,26_crossing_and_port_registers_development.rst,32,5_3_recover,,,,,,,,make signoff at 8853a11 stopped in its recovery stage: its database is that of run 33
+35,27_routing_mends_development.rst,32,5_3_eco_1 (scratch session),,,,,6,,,ECO round of 0f05d25's stage on record 26's recovered database without the new padding: 27 nets with a wire end on a pin strap at a gcell line routed again; routed without DRT-1231; the two M1 markers of that placement stayed
+36,27_routing_mends_development.rst,32,flow to GDS and sign-off,20.4,0.0,10.2,0,0,6697.0,48156,development build of 0f05d25 (NAND5xp2 padding; pin-strap wire ends routed again in each ECO round): 0 router violations; three ECO rounds in 1517 s without DRT-1231; signoff --record SIGNOFF PASS (27 passed; lock not applicable); rows renewed; every own script passed
