@@ -155,9 +155,9 @@ if {$setup >= 0 && $hold >= $hold_margin && $slew_slack_pct >= $slew_trigger_pct
         return $cleared
     }
 
-    # The router can stop with DRT-1231 on a pin next to a new cell, on a net that the repair did not
-    # touch (a flop's SE pin beside two new buffers). The nets of the pins that it names lose their
-    # wires and the route runs again, three times at most.
+    # Should the router still stop with DRT-1231, the nets of the pins that it names lose their wires
+    # and the route runs again, three times at most. The failed route has taken every wire out of the
+    # database, so a retry is a full route.
     proc route_again {report} {
         for {set attempt 1} {$attempt <= 3} {incr attempt} {
             utl::teeStringBegin
