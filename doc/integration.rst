@@ -55,18 +55,12 @@ the scripts.
    * - ``reports/signoff_report.json``
      - the sign-off report of the run, with its verdict, figures and every check's items
 
-The views of release 1.3 are those that its release run wrote (commit 9023216, record 23)
-from ``build/flow/6_final.odb``, and a checkout of that commit rebuilds them. Release 1.3
-keeps release 1.2's ports, pin order, outline, supplies and behaviour, spill-off included.
-Its cells, placement, wiring and scan chains are new, so its views replace release 1.2's
-in full, and the timing models and parasitics must be read again at the chip level.
-Commit 57c680a mends four faults of release 1.3's RTL and writes new views in full, but its
-layout is not signed off (record 25), so release 1.3's views stay the ones to integrate.
-The later mends of the APB crossing (a second decision after a short ``rst_n`` pulse, and
-an access taken while a handler-table write from before an ``apb_rst_n`` pulse still waits)
-have no signed-off layout either (record 26). Release 1.3 has all six faults. With it,
-``rst_n`` should not be pulsed while an APB access is in flight, and ``apb_rst_n`` not
-while a handler-table write is waiting for the table.
+The views of release 1.4 are those that its release run wrote (commit 45c310f, record 28)
+from ``build/flow/6_final.odb``, and a checkout of that commit rebuilds them. Release 1.4
+keeps release 1.3's ports, pin order, outline, supplies and register map. Its RTL mends six
+faults of release 1.3 ("Baltoro-PHS releases"), and its cells, placement, wiring and scan
+chains are new, so its views replace release 1.3's in full, and the timing models and
+parasitics must be read again at the chip level.
 
 Each timing model is written in an OpenROAD session that has only its own corner loaded.
 With several corners loaded, the fast model takes the slow clock-to-output and hides hold

@@ -14,6 +14,11 @@ runs/ holds its figures, and the commits after it that change only documents nam
      - Commit
      - Run
      - Change
+   * - 1.4
+     - 45c310f
+     - record 28
+     - six RTL mends against release 1.3, among them the design review's F1 and F2; the
+       whole block built again on the same outline, pins, macros and limits
    * - 1.3
      - 9023216
      - record 23
@@ -36,7 +41,7 @@ runs/ holds its figures, and the commits after it that change only documents nam
 
 Releases 1.0 to 1.3 are rebuilt by ``make signoff`` in a checkout of their own commit,
 and their sign-off records stand. The locked limits hold no testbench now, and ``signoff
-run --only lock`` passes at each of those four commits.
+run --only lock`` passes at each of those commits.
 
 RTL freeze and later RTL changes
 --------------------------------
@@ -51,35 +56,47 @@ equivalence and the RTL comparison pass on it. Release 1.1 changed no RTL, and r
 gates every macro clock pin by its port's enable, with the report line in its commits and
 in record 22. Commit 57c680a mends four faults against "Baltoro-PHS interface" in the
 lookup, the top level's reset gates and the registers, with the report lines in its
-commits and in records 24 and 25.
+commits and in records 24 and 25. Commits f1da82d and 1ebd367 mend the APB crossing
+(design review F1 and F2), with the report lines in their commits and in record 26.
 
-RTL repairs after release 1.3 (not released)
----------------------------------------------
+Release 1.4
+-----------
 
-Commit 57c680a rebuilds the block on release 1.3's outline, pins, macros, limits and
-``NUM_CORES`` (32), with four RTL faults mended. Each has a bench case that fails on
-release 1.3's RTL and passes on the mended RTL (record 24).
+Release 1.4 rebuilds the block on release 1.3's outline, pins, macros, limits and
+``NUM_CORES`` (32), with six faults of release 1.3's RTL mended. Each has a bench case
+that fails on the RTL before its mend and passes after it.
 
 - A descriptor takes the slot ahead of completion events only after ``THRESH.age``
   cycles at the head of the input register and at least two, so it never enters ahead
-  of an event accepted at the same edge or earlier. At age 0 a reused ID's header could
-  meet the context that the handler-done before it had freed.
+  of an event accepted at the same edge or earlier. At age 0 or 1 a header that reused an
+  ID right after the freeing handler-done could meet the freed context.
 - The same-message tests of the two slots behind a release fetch compare with the tag of
   the context word that the fetch read, since a fetch carries no message ID. Requests
-  one or two slots behind a fetch went to the wrong context, or to none.
+  one or two slots behind a fetch of their message, or of a message whose ID[23:7] is 0
+  in the same set, went to the wrong context, or to none.
 - ``in_ready``, ``cmp_ready``, ``dsp_valid`` and ``apb_pready`` stay low until the retimed
-  reset has cleared their flops. A reset pulse with no clock edge inside, or a release
-  with the clocks stopped, opened them two edges early.
+  reset has cleared their flops. A reset pulse with no clock edge inside opened them while
+  the synchronous reset was still asserted.
 - The APB verdict and read data have no reset, so a read whose acknowledge the APB side
   already holds when ``rst_n`` falls returns its answer and not 0.
+- A ``clk`` reset leaves the request synchronizer running and marks the request as seen,
+  so an access is not decided a second time after a short ``rst_n`` pulse (F1).
+- A request is taken only when no handler-table write waits, and only a taken request is
+  acknowledged, so an access after an ``apb_rst_n`` pulse cannot meet a table write taken
+  before the pulse (F2).
 
-The bench checks again that ``scan_out`` is 0 while ``test_mode`` is 0, in every run on
-the RTL and in gate simulation. The shift hold stage releases the spare cells from
-dont_touch for its repair, because a spare flop's scan-enable pin on the ``scan_en`` net
-stopped the repair (RSZ-3009).
+The bench also checks that ``scan_out`` is 0 while ``test_mode`` is 0, in every run on
+the RTL and in gate simulation. The flow changed with the release:
 
-Its ``make signoff`` from a clean clone (record 25) wrote every view and passed every own
-script, but sign-off gave SIGNOFF FAIL on two checks, so it is not a release.
+- Global placement holds the 256 descriptor input registers in a column east of the
+  context macros, level with their pins, and the tree stage also splits a clock net that
+  reaches a flop more than 30 um from its driver.
+- The legalizer keeps a free site on each side of every ``NAND5xp2``, whose output strip
+  lies 9 nm from its edge.
+- Each ECO round routes again every net that ends an M2 wire without a via on its own
+  pin strap at a gcell line, where a new routing session stops with DRT-1231.
+- The shift hold stage releases the spare cells from dont_touch for its repair.
+- CI no longer runs the corner-repair cases of the metal-only change stages.
 
 .. list-table::
    :header-rows: 1
@@ -87,51 +104,51 @@ script, but sign-off gave SIGNOFF FAIL on two checks, so it is not a release.
 
    * - Figure
      - Limit
-     - 57c680a (record 25)
+     - Release 1.4 (record 28)
      - Release 1.3 (record 23)
    * - Setup at SS, hold at FF
      - met
-     - +3.4 ps, +11.8 ps
+     - +20.1 ps, +10.1 ps
      - +20.2 ps, +10.5 ps
    * - Clock-pin slew at TT
      - at most 60 ps
-     - 77.1 ps (missed)
+     - 23.0 ps
      - 51.3 ps
    * - Port registers against the mean clock arrival, SS
      - within 60 ps
-     - 69.7 ps (missed)
+     - 15.3 ps
      - 18.5 ps
    * - Placed cells, spares
      - about 48,000
-     - 48,023, 665 spares
+     - 48,183, 684 spares
      - 47,887, 684 spares
    * - Workload power (estimate)
      -
+     - 68.5 mW
      - 68.7 mW
-     - 68.7 mW
+   * - Hold buffers, on scan links
+     -
+     - 1,729, 502
+     - 1,581, 470
    * - Wire length
      -
-     - 403,122 um
+     - 387,424 um
      - 402,098 um
 
-Left open at 57c680a:
+The release run, record 28, was ``make signoff`` from a clean clone of 45c310f beside the
+locked limits, on 8 threads, with exit status 0 in 5,488 s, SIGNOFF PASS (29 passed) with
+the record check 18 of 18 against record 27's rows, every own script passing, and no edit
+between the start of the run and its verdict. Its hold-buffer counts come from ``make
+hold-report`` on the run's database after the verdict.
 
-- The clock-pin slew and the port-register skew, in signoff/pending with their causes.
-  The development layout of record 24 met both, so the tree stage does not hold them by
-  construction.
-- Case F1 of the design review: a second decision of an APB access after a short
-  ``rst_n`` pulse, which can change the read data as the APB side takes it.
+Left open in release 1.4, each written down in record 27 or 28:
 
-Later commits, also not released, mend both crossing faults of the design review (F1 at
-f1da82d, F2 at 1ebd367), each with a bench case that fails before its mend
-(``answer_at_reset``, ``table_write_at_apb_reset``), and change the flow for the two clock
-misses: the descriptor input registers are held beside the west pins during global
-placement, and the tree stage also splits a clock net that reaches a flop more than
-30 um from its driver (0b7798a). In the development layout of 1ebd367 (record 26),
-sign-off's clocks check met both limits (16.7 ps of port-register skew at SS and 21.6 ps of
-clock-pin slew at TT), but its routing check found two M1 spacing markers, the ECO rounds
-stopped with DRT-1231 and recovered only by a full route each, and no clean ``make
-signoff`` has run on this flow.
+- The recovery stage's closing timing summary in its func session still reads far worse
+  than a fresh session on the same database, whose figures the records use.
+- The ECO stage keeps its same-session retry on DRT-1231, which no round of records 27 and
+  28 needed. It ends from a database without wires, so it costs a full route.
+- The power and IR figures and the timing of every path through a macro rest on the
+  macros' typical-only Liberty views.
 
 Release 1.3
 -----------

@@ -35,3 +35,4 @@ run,record,num_cores,stage_reached,wns_ps,tns_ns,hold_ps,overflow,drc,cell_area_
 34,26_crossing_and_port_registers_development.rst,32,5_3_recover,,,,,,,,make signoff at 8853a11 stopped in its recovery stage: its database is that of run 33
 35,27_routing_mends_development.rst,32,5_3_eco_1 (scratch session),,,,,6,,,ECO round of 0f05d25's stage on record 26's recovered database without the new padding: 27 nets with a wire end on a pin strap at a gcell line routed again; routed without DRT-1231; the two M1 markers of that placement stayed
 36,27_routing_mends_development.rst,32,flow to GDS and sign-off,20.4,0.0,10.2,0,0,6697.0,48156,development build of 0f05d25 (NAND5xp2 padding; pin-strap wire ends routed again in each ECO round): 0 router violations; three ECO rounds in 1517 s without DRT-1231; signoff --record SIGNOFF PASS (27 passed; lock not applicable); rows renewed; every own script passed
+37,28_release_1_4.rst,32,make signoff from a clean clone,20.1,0.0,10.1,0,0,6699.7,48183,release 1.4 at 45c310f: SIGNOFF PASS (29 passed; record 18 of 18 against record 27's rows); every own script passed; three ECO rounds without DRT-1231; 5488 s
