@@ -98,8 +98,8 @@ is in "Baltoro-PHS releases" (doc/releases.rst).
 
 The metal-only change stages in `eco/` and their case generator
 `tests/cases/corner_bad_inputs.py` are not used by release 1.4's layout and are outside
-`make signoff` and CI. CI ran their corner-repair cases up to release 1.3's commit
-9023216, and release 1.2's change ran them at f4abf09 (as `eco/spill_off`).
+`make signoff` and CI. CI runs their corner-repair cases at release 1.3's commit
+9023216, and release 1.2's change runs them at f4abf09 (as `eco/spill_off`).
 
 ## Closed and open
 
